@@ -1,0 +1,448 @@
+Granville-VSB specification
+===========================
+
+Granville-VSB decodes eight ATSC 8-VSB channels in one IHP SG13G2 chip clocked at 137 MHz.
+A multichannel tuner-demodulator delivers timing- and carrier-recovered symbols on a
+source-synchronous DDR bus. Each channel passes an impulse blanker and an NTSC-rejection comb,
+and one trellis decoder, time-shared by 96 contexts (8 channels by 12 interleaved encoders),
+turns the symbols into bytes. A byte assembler restores transmit byte order and flags bytes that
+depend on blanked symbols, and a forwarded-clock byte bus hands the bytes to the transport
+processor, which deinterleaves them and runs Reed-Solomon. Control is SPI, and test access is an
+IEEE 1149.1 TAP.
+
+The chip is one flat sign-off level named ``granville``. It holds the 80-position pad ring, the
+test-mode pin multiplexing and the core ``granville_core``. Ports, pad cells and registers are
+listed in the interface specification (``doc/interface.rst``).
+
+.. contents::
+   :local:
+   :depth: 1
+
+Symbols and framing
+-------------------
+
+Symbol scale
+~~~~~~~~~~~~
+
+A symbol is a 10-bit two's complement number. The eight ATSC levels -7, -5, ..., +7 are
+nominally 16 times the level, so the levels are -112, -80, -48, -16, +16, +48, +80 and +112,
+and a segment sync symbol (level +5 or -5) is +80 or -80. The headroom above 112 carries noise,
+NTSC interference and impulses.
+
+A data symbol carries three bits Z2 Z1 Z0, mapped to the level ``2 * (4*Z2 + 2*Z1 + Z0) - 7``
+(ATSC A/53 Part 2, RF/Transmission System Characteristics, 8-VSB symbol mapping).
+
+Segments and fields
+~~~~~~~~~~~~~~~~~~~
+
+Each channel's symbols form segments of 832 symbols. Positions 0 to 3 of every segment hold the
+segment sync (+5, -5, -5, +5). A data segment then holds 828 data symbols (207 bytes). A field
+sync segment holds PN511 at positions 4 to 514, three PN63 sequences, the VSB mode symbols,
+reserved symbols, and at positions 820 to 831 a repeat of the last 12 symbols of the previous
+data segment (ATSC A/53 Part 2, data field sync). A field is one field sync segment followed by
+data segments. A broadcast field has 312 data segments. The decoder does not count segments, so
+any number of data segments that is a multiple of 4 works the same way; the testbench uses
+fields of 4 data segments to keep runs short.
+
+The word flags mark the framing. ``seg_sync`` is 1 on position 0 of every segment. ``field_sync``
+is 1 on position 0 of a field sync segment, together with ``seg_sync``.
+
+Encoder index
+~~~~~~~~~~~~~
+
+Twelve trellis encoders are interleaved symbol by symbol (ATSC A/53 Part 2, trellis code
+interleaver). The encoder index advances by one, modulo 12, on every symbol of a data segment,
+segment sync symbols included, and holds through the field sync segment. It is 8 at position 0
+of the first data segment after a field sync, so that the first data symbol of a field
+(position 4) belongs to encoder 0. In data segment ``n`` of a field (``n`` = 0, 1, ...), the
+symbol at position ``p`` belongs to encoder ``(4*n + p - 4) mod 12``. The four encoders that own
+positions 0 to 3 of a segment skip that turn, because those slots carry sync.
+
+The context of a data symbol is ``12 * channel + encoder`` (0 to 95). A context's turns are its
+data symbols, in order. Because each encoder gets exactly 69 turns per data segment, every
+encoder starts a field at byte phase 0 when the number of data segments is a multiple of 4.
+
+Byte interleaving
+~~~~~~~~~~~~~~~~~
+
+Bytes of a field are taken in transport order. A byte's four dibits, most significant first
+(X2 X1 = bits 7 and 6, then 5 and 4, 3 and 2, 1 and 0), are coded in four consecutive turns of
+one encoder. An encoder starts a new byte at each of its turns whose index within the field is a
+multiple of 4, and byte ``b`` of a field is the byte started at the ``b``-th such turn in symbol
+order. This is the interleaver that the reference model's transmitter implements. It is this
+design's reading of ATSC A/53 Part 2 (trellis code interleaver) and was not compared with the
+standard's interleaving table. Byte 207k of a field is the first byte of the field's data
+segment k (its transport packet).
+
+Front end
+---------
+
+The front end keeps each channel's framing, blanker, comb delay line and path comparator in
+flip-flops. Every per-channel register updates in the cycle that processes that channel's word,
+so one channel's words may arrive in consecutive cycles. One clock gate per channel enables the
+channel's registers.
+
+Position and lock
+~~~~~~~~~~~~~~~~~
+
+The position counter of a channel is set to 0 by a word with ``seg_sync`` and otherwise
+advances by one. A segment also starts, as a data segment, when the counter passes 831 with no
+``seg_sync``. A segment that starts with ``field_sync`` is a field sync segment.
+
+A channel is locked from its first field sync segment after reset. An unlocked channel decodes
+nothing and sends no byte. A channel's first data segment after lock starts every one of its 12
+contexts from the start values (see Context word), and the dibits that the trellis puts out in
+that segment before position ``4 + 12 * (D - 1)`` (184) are suppressed, because they belong
+to symbols before the lock.
+
+Impulse blanker
+~~~~~~~~~~~~~~~
+
+Every word of the channel, sync or data, locked or not, passes the blanker. With ``x`` the
+symbol:
+
+* ``mag = min(|x|, 511)``
+* ``threshold = max((factor * (mean >> 5)) >> 2, floor)``, with ``factor`` the 4-bit
+  ``BLANK_FACTOR`` (two fraction bits) and ``floor`` the 9-bit ``BLANK_FLOOR``
+* the symbol is blanked when ``mag > threshold``
+* ``clip = min(mag, threshold)``
+* ``mean = mean + floor(((clip << 5) - mean) / 16)``, with ``mean`` a 14-bit register in units
+  of 1/32
+
+``mean`` resets to ``BLANK_MEAN << 5``. A blanked symbol updates the mean with its magnitude
+clipped to the threshold, and the floor bounds the threshold from below, so a silent input
+cannot leave every later symbol blanked.
+
+Comb
+~~~~
+
+Each channel has a 12-entry delay line of the symbol and its blank flag, addressed by a slot
+counter that advances on every word of the channel. The entry read for a word holds the word 12
+slots earlier. The word is then written into that entry, except at positions 0 to 3 of any
+segment, where the entry keeps its value. Through segment sync the delay line therefore holds
+each encoder's previous data symbol, so that the four encoders that skip a turn at positions 0
+to 3 compare with their own previous symbol 24 slots back. After a field sync segment the delay
+line holds its repeated last 12 symbols, which are the previous field's last data symbols.
+
+The comb output is ``y = x - x12`` (11 bits), with ``x12`` the delayed symbol. The comb blank
+flag is the symbol's own flag or the delayed flag.
+
+Path comparator
+~~~~~~~~~~~~~~~
+
+During a field sync segment, at positions 16 to 514, the comparator accumulates two errors per
+symbol against PN511:
+
+* direct: ``e = x - r(p)``, with ``r(p)`` = +80 for a PN bit of 1 and -80 for 0
+* comb: ``e = y - (r(p) - r(p - 12))``
+* each term is ``(clamp(e, -255, 255))^2 >> 4``, added to a 21-bit accumulator
+
+The direct term is skipped when the symbol is blanked, and the comb term when the comb blank
+flag is set. Positions 4 to 15 are left out because their comb reference is data of the previous
+segment or a recirculated sync slot. The accumulators clear at position 0 of each field sync
+segment. At position 515 the channel's automatic choice becomes comb when the comb sum is less
+than the direct sum, and direct otherwise. It resets to direct.
+
+PN511 bit ``n`` (segment position ``4 + n``) is ``a(n)``, with ``a(0..8)`` = 0, 1, 0, 0, 0, 0, 0,
+0, 0 and ``a(n+9) = a(n+7) xor a(n+6) xor a(n+4) xor a(n+3) xor a(n+1) xor a(n)``, the
+generator polynomial of the A/53 PN511.
+
+Path register
+~~~~~~~~~~~~~
+
+At position 0 of every data segment the channel's path is loaded from its ``PATH_MODE`` field:
+direct, comb, or the automatic choice. A path change therefore lands at a segment boundary for
+all twelve contexts of the channel. Each context converts its trellis state at its first turn
+under the new path (see Path conversion).
+
+Front-end output
+~~~~~~~~~~~~~~~~
+
+For every word of a locked channel in a data segment the front end sends the decoder a record:
+the context, the segment position, whether the slot is data (position 4 or more) or sync, and
+for data the decoder input (``x`` on the direct path, ``y`` on the comb path), the blank flag of
+that path, the path, the start flag, the output enable, and the previous-symbol sign
+(1 when ``x12 > 0``). Sync slots pass the trellis untouched and reach the byte assembler.
+
+Trellis
+-------
+
+Encoder and precoder
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 12 encoders takes a dibit X2 X1 per turn. The precoder gives ``Y2 = X2 xor Y2'``,
+with ``Y2'`` that encoder's previous ``Y2``, and ``Z2 = Y2``. The 4-state code has state
+``(s1, s0)``: ``Z1 = X1``, ``Z0 = s0``, next ``s1 = s0 xor X1`` and next ``s0 = s1``. The
+4-state index is ``2*s1 + s0``.
+
+Direct path (4 states)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each state ``(a, b)`` has two predecessors, one for each ``i`` = X1: state ``(b, a xor i)`` with
+branch label ``Z1 = i``, ``Z0 = a xor i``. A label ``k = 2*Z1 + Z0`` has two levels,
+``r0 = 16 * (2*k - 7)`` (Z2 = 0) and ``r1 = r0 + 128`` (Z2 = 1).
+
+Comb path (8 states)
+~~~~~~~~~~~~~~~~~~~~
+
+The comb output of an encoder is the difference of its current and previous levels, so its
+trellis adds the previous ``Z1`` to the state: ``(s1, s0, z1p)`` with index
+``4*s1 + 2*s0 + z1p``. The previous ``Z0`` is then ``s1 xor z1p``. Each state ``(a, b, z)`` has
+two predecessors, one for each ``j`` = z1p: state ``(b, a xor z, j)``. The branch has
+``Z1 = z``, ``Z0 = a xor z``, ``Z1p = j``, ``Z0p = b xor j`` and the coded difference
+``c = 2*(Z1 - Z1p) + (Z0 - Z0p)`` (-3 to 3). The uncoded bit appears as ``X2 = Z2 xor Z2p``: a
+difference of 0 for X2 = 0 and of +8 or -8 levels for X2 = 1, so the comb path decides X2
+directly and needs no postcoder.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The distance of the decoder input ``v`` to a reference ``r`` is ``d(v, r) = min(|v - r| >> 3,
+31)``.
+
+* Direct label ``k``: ``d0 = d(v, r0)``, ``d1 = d(v, r1)``. The metric is ``min(d0, d1)`` and
+  the Z2 decision is 1 when ``d1 < d0``.
+* Comb difference ``c``: ``d0 = d(v, 32*c)`` and ``d1 = min(d(v, 32*c + 128), d(v, 32*c - 128))``.
+  The metric is ``min(d0, d1)`` and the X2 decision is 1 when ``d1 < d0``.
+
+A blanked symbol gets metric 0 on every branch and decision 0.
+
+Add, compare, select
+~~~~~~~~~~~~~~~~~~~~
+
+Path metrics are 9-bit and modular. ``u < w`` means that ``(u - w) mod 512`` is 256 or more.
+For each state, candidate ``n`` is ``pm[predecessor n] + metric`` (mod 512). Candidate 1 is
+chosen when it is less than candidate 0, so ties go to candidate 0. The state's decision dibit is
+the chosen branch's (Z2 or X2 decision, X1).
+
+With branch metrics of at most 31, any 8-state path reaches any state in three steps, so the
+metrics of live states stay within 93 + 64 of each other and the modular compare never wraps.
+
+Survivors
+~~~~~~~~~
+
+Register exchange holds, for each state, the decision dibits of the last ``D`` turns
+(``SURVIVOR_DEPTH``, 16), age 0 the newest. The new survivor of a state is the chosen
+predecessor's survivor shifted by one age, with the decision dibit at age 0. On the direct path
+only states 0 to 3 are live. Entries 4 to 7 are written as zeros there and never read before a
+conversion overwrites them.
+
+Best state and output
+~~~~~~~~~~~~~~~~~~~~~
+
+The best state is the live state with the least new metric. The search is a tree: pairs (0,1),
+(2,3), (4,5), (6,7), then pairs of winners, each compare keeping the lower index on a tie. The
+output dibit is age ``D - 1`` of the best state's new survivor, so each turn puts out the dibit
+of the context's turn ``D - 1`` earlier.
+
+Path conversion
+~~~~~~~~~~~~~~~
+
+A context converts at its first turn whose path differs from the path it stored:
+
+* direct to comb: 8-state ``j`` takes 4-state ``j >> 1``. Its metric is that state's, plus 64
+  when ``j``'s low bit differs from the X1 of that state's age-0 dibit. Both take its survivor.
+* comb to direct: 4-state ``i`` takes whichever of 8-states ``2i`` and ``2i + 1`` has the lesser
+  metric (``2i`` on a tie), with its metric and survivor.
+
+Conversion keeps every survivor dibit, so the trellis state is not lost. The context then runs
+the new path's add-compare-select on the converted state.
+
+Postcoder and precoder state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivor dibits hold Z2 when decided on the direct path and X2 when decided on the comb
+path. The context counts its turns since its last conversion in ``count``, which saturates at
+``D - 1``. The output dibit was decided under the old path while ``count < D - 1``.
+
+For each enabled output, with ``q`` the stored precoder state:
+
+* decided on the direct path: ``X2 = Z2 xor q`` and ``q = Z2``
+* decided on the comb path: ``X2`` as decided, and ``q = q xor X2``
+* at the last old-path output of a comb-to-direct switch (``count = D - 2``), ``q`` instead
+  takes the sign that the context saved at the switch, which is ``Z2`` of the encoder's last
+  comb-path symbol, read from the raw symbol in the delay line. One wrong comb decision can
+  therefore not invert the first direct-path bytes.
+
+A context started from the start values takes the previous-symbol sign as ``q``.
+
+Erasures
+~~~~~~~~
+
+Each context keeps a blank history of ``D + 1`` bits, bit 0 the current turn's blank flag (the
+comb flag on the comb path). The output dibit is an erasure when bit ``D - 1`` is set, or, when it
+was decided on the direct path, when bit ``D`` is set, because the postcoder also used the
+previous symbol. A byte is an erasure when any of its four dibits is.
+
+Memories
+--------
+
+Context word
+~~~~~~~~~~~~
+
+Three ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros hold one 96-bit context word at the address of
+the context id (0 to 95; the upper 160 words are unused). Macro ``k`` holds bits ``32k + 31`` to
+``32k``.
+
+======== ========= ===============================================================
+bits     field     meaning
+======== ========= ===============================================================
+71:0     pm        path metrics, state ``s`` in bits ``9s + 8`` to ``9s``
+88:72    hist      blank history, bit 72 the newest
+89       path      path of the context's last turn (1 comb)
+93:90    count     turns since the last conversion, saturating at ``D - 1``
+94       q         precoder state
+95       saved     sign saved at a comb-to-direct switch
+======== ========= ===============================================================
+
+The start values are all zeros, with ``path`` the current path, ``count`` = ``D - 1`` and ``q``
+the previous-symbol sign. Survivors read as zeros at a start turn. The macros are never
+initialised, and after reset or MBIST they hold old data that only start values replace.
+
+Survivor layout
+~~~~~~~~~~~~~~~
+
+``D / 2`` macros (8 at D = 16) hold the survivors, age-sliced. Macro ``m`` holds ages ``2m`` and
+``2m + 1`` of all 8 states at the context's address, bit ``16h + 2s + 1`` and ``16h + 2s`` being
+the (X2 or Z2, X1) dibit of state ``s`` at age ``2m + h``. A turn's new ages in macro ``m`` come
+from its own age ``2m`` and macro ``m - 1``'s age ``2m - 1`` (16 bits), so survivor data only
+crosses between neighbouring macros; macro 0 takes the 16 new decision bits.
+
+Context pipeline
+~~~~~~~~~~~~~~~~
+
+A context recurs no sooner than 12 cycles after its last turn, because the front end drains one
+word per cycle and the 12 encoders of a channel take strict turns, sync slots included. Every
+context read must therefore see the write-back of the previous turn, and read to write-back may
+take at most 11 cycles. The pipeline reads the context macros (port B) in stage T1, with the
+survivor macro 0 so that the direct-to-comb penalty can use age 0. The data is registered at the
+macro pins in T2, because the read takes 5.3 to 5.5 ns at the slow corner. T3 converts and adds,
+and issues the read of survivor macros 1 to 7. T4 compares, selects and registers the decisions
+beside the survivor data. T5 writes the context and survivors (port A) and T6 finds the best
+state. Read to write-back is 4 cycles, so no bypass is needed.
+
+Bytes and output
+----------------
+
+Byte assembly
+~~~~~~~~~~~~~
+
+Each context keeps a byte phase, a partial byte and an erasure flag. The output dibit of a turn
+has byte phase ``(n - 15) mod 4``, with ``n`` the turn's index within the field, so the phase
+restarts at each channel's first data segment after a field sync. Four dibits of one context, most
+significant first, make a byte.
+
+Byte order
+~~~~~~~~~~
+
+A byte completes when its last dibit is put out, 18 turns after its first dibit was received.
+Bytes of one channel complete out of transmit order when one of them spans a skipped turn. The
+assembler restores the order by sending every byte exactly ``12 * (D + 3)`` slots (228) after the
+slot of its first dibit, counting data and sync slots of data segments. At slot ``t`` that is
+the context's own slot again. A byte that completes at segment position ``p`` with
+``p mod 12 < 4`` and ``p < 12 * (D + 2) + 4`` (220) spanned a skipped turn and is sent at once. Any other byte waits
+for its context's next slot, data or sync. Bytes of one channel thus leave in transmit order,
+never two in one cycle. Bytes of different channels are ordered by their send cycle.
+
+The first byte of each transport packet carries ``seg_start``. A channel counts its sent bytes
+modulo 207 and restarts the count at the field's byte 0, whose first dibit is put out at position
+``4 + 12 * (D - 1)`` (184) of the first data segment.
+
+Output queue and bus
+~~~~~~~~~~~~~~~~~~~~
+
+Sent bytes enter a 64-entry queue in the ``clk`` domain, with their channel tag, erasure and
+``seg_start``. The output bus takes one byte every second ``clk`` cycle. A byte that finds the
+queue full is dropped and counted. The worst burst, all eight channels releasing 12 bytes in
+their own slots at the full input rate, peaks near 59 entries.
+
+Throughput
+~~~~~~~~~~
+
+The decoder takes one symbol per cycle whatever the survivor depth. The input bus carries at
+most 100 Mwords/s, and eight channels at 10.762 Msym/s need 86.1 Msym/s, so the core never
+stalls and the input FIFO only absorbs the crossing.
+
+Clocks and resets
+-----------------
+
+======== ====================== ==================== ============================================
+clock    source                 rate                 contents
+======== ====================== ==================== ============================================
+clk      south pad              137 MHz, 7.299 ns    datapath, SRAMs, SPI, MBIST, output bus
+rx_clk   west pad               50 MHz, both edges   DDR capture, input FIFO write side
+jtag_tck south pad              20 MHz               TAP, boundary register, MBIST command
+tx_clk   generated, ``clk``/2   14.598 ns            forwarded output clock
+======== ====================== ==================== ============================================
+
+``rx_clk`` and ``jtag_tck`` are asynchronous to ``clk``. SPI is sampled in ``clk``.
+
+=========================== =====================================================================
+reset                       effect
+=========================== =====================================================================
+``rst_n``                   asserts asynchronously, and is released through one synchroniser per
+                            domain (``clk``, ``rx_clk``). Clears everything but the TAP.
+``jtag_trst_n``, TAP reset  reset the ``jtag_tck`` domain only: TAP state, instruction (IDCODE),
+                            MBIST start level. A run in progress carries on.
+SPI soft reset              holds the decoder (front end, trellis, byte assembler, output queue,
+                            output registers) in reset. SPI registers, counters, the input FIFO
+                            pointers and MBIST keep running.
+=========================== =====================================================================
+
+The soft reset never touches a FIFO pointer. While it is set, the read pointer follows the
+synchronised write pointer every cycle, so the FIFO empties and stays empty. A read-side-ready
+level crosses from ``clk`` to ``rx_clk`` through a two-flop synchroniser, and the write side
+writes and counts drops only while it is high. The input port therefore drops every word,
+without counting it, while either side is in reset or ``clk`` has not started. In
+``test_mode`` every asynchronous reset comes straight from ``rst_n``.
+
+Modes
+-----
+
+========= ===================================== ==================================================
+mode      pins                                  clocks
+========= ===================================== ==================================================
+func      ``test_mode`` = 0                     all four at their rates
+shift     ``test_mode`` = 1, ``test_scan_en`` = 1 ``clk``, ``rx_clk``, ``jtag_tck`` at 25 MHz from
+                                                their own pads, in phase
+capture   ``test_mode`` = 1, ``test_scan_en`` = 0 as shift
+bist      ``test_mode`` = 0, MBIST running      ``clk`` at 137 MHz, ``jtag_tck`` at 20 MHz
+========= ===================================== ==================================================
+
+Test
+----
+
+Scan
+~~~~
+
+Eight chains of equal length within 2% use ``sg13g2_sdfrbpq_1``. They are stitched in placement
+order by the project's own odb script, with heads on ``rx_sym[7:0]`` (shared in ``test_mode``)
+and tails on ``test_so[7:0]``. A ``sg13g2_dllrq_1`` lockup latch, clocked by the launching
+domain, sits wherever a chain passes between ``clk``, ``rx_clk`` and ``jtag_tck``. After each
+domain crossing the segment starts with a rising-edge flop. Falling-edge flops sit behind a
+lockup latch on their own clock, so a rising-edge flop never feeds a falling-edge flop directly.
+Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``test_scan_en``.
+
+Capture pulses one domain at a time. Three separate tester clocks cannot be relied on to align
+within the 50 ps hold uncertainty, so a pattern that pulses two domains could capture a value
+launched by the other. The pattern set for test engineering is built on that rule, and timing in
+capture mode covers each domain's own paths.
+
+Memory BIST
+~~~~~~~~~~~
+
+The MBIST controller runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0)
+at the ``clk`` rate on all 11 macros in parallel, through port A's BIST pins and then through
+port B's, with solid data backgrounds. A read result is compared one cycle after its read. The
+run takes 2 x 10 x 256 operations plus set-up, about 5,200 cycles, against the bound of 20,000.
+
+It is started and read through the TAP. The start is a level in MBIST_CTRL. The ``clk`` side
+arms when it sees the synchronised level low after its own reset, and starts on the next high.
+A falling level neither starts nor aborts a run. A start is accepted only while the SPI soft
+reset holds the decoder, because the macros' datasheet forbids any access in the cycle before
+and after BIST_EN changes, and otherwise MBIST_STATUS reports it refused. The ``sram_2p_256x32``
+wrapper forces functional MEN low in the cycles next to a BIST_EN change, and the controller
+leaves an idle cycle on each side. Done rises only after the fail flags are final, and
+MBIST_STATUS also shows the synchronised ``clk`` reset. The decoder is reset after a run,
+because the macros then hold March data, and every channel restarts from start values at its
+next field sync.
