@@ -2,7 +2,7 @@ Granville-VSB interface
 =======================
 
 This is what the chip shows at its ports and registers. Timing budgets are in the
-specification (``doc/plan.rst``).
+Granville-VSB specification, section Budgets.
 
 Ports
 -----

@@ -12,7 +12,7 @@ IEEE 1149.1 TAP.
 
 The chip is one flat sign-off level named ``granville``. It holds the 80-position pad ring, the
 test-mode pin multiplexing and the core ``granville_core``. Ports, pad cells and registers are
-listed in the interface specification (``doc/interface.rst``).
+listed in the Granville-VSB interface specification.
 
 .. contents::
    :local:
@@ -446,3 +446,271 @@ leaves an idle cycle on each side. Done rises only after the fail flags are fina
 MBIST_STATUS also shows the synchronised ``clk`` reset. The decoder is reset after a run,
 because the macros then hold March data, and every channel restarts from start values at its
 next field sync.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 2650 um square and the core a 1930 um square. Each die edge is 360 um from the
+core:
+
+=================================== =======
+band                                width
+=================================== =======
+bond pad and seal ring              140 um
+pad cells (``sg13g2_IOPad*``)       180 um
+gap for the core ring               40 um
+=================================== =======
+
+so the core side is 2650 - 2 x 360 = 1930 um. Between the 180 um corner cells each side has
+2010 um for 20 pad positions of 80 um, and I/O filler closes the gaps. The kit's supply pads
+need a filler where they would abut another pad. These figures are the trial outline, which is
+fixed at RTL freeze from the measured cell area (see Utilization).
+
+Coordinates below are in micrometres from the core's south-west corner.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is a tenth of the core area, 0.1 x 1930 x 1930 = 372,490 um2, taken as a
+610 x 610 um square (372,100 um2) at the north-east core corner (x and y 1320 to 1930). It holds
+the ``process_monitor`` macro, whose abstract has OBS on Metal1 to Metal5 and the pins
+``PAD_A``, ``PAD_B``, ``VDD`` and ``VSS`` on TopMetal1. No standard cell is placed there, and only
+TopMetal1 and TopMetal2 of the chip cross it. The monitor's pads ``pmon_a`` and ``pmon_b`` are
+the two eastmost positions of the north edge.
+
+An empty 610 um square would break the kit's density rules (25% minimum of Activ and of each
+metal in 800 um windows). The monitor's GDS cell is therefore a placeholder that holds fill
+shapes on the kit's fill datatypes and a label on each pin. Product engineering replaces that
+cell, by name, with the monitor's layout.
+
+SRAMs
+~~~~~
+
+The eleven macros (702.83 x 136.97 um) stand in two columns, west x 250 to 953 and east
+x 1093 to 1796, with a 140 um spine between them. Rows face 100 um logic channels in pairs.
+The lower row of a pair is mirrored (MX, pins up) and the upper row is R0 (pins down), so both
+rows have their pins on the channel. Pairs are 20 um apart.
+
+===== ============ ====== ============ ===============
+row   y            orient west         east
+===== ============ ====== ============ ===============
+F     1255 - 1392  R0     context 2    none, keep-out
+E     1018 - 1155  MX     context 0    context 1
+D     861 - 998    R0     survivor 3   survivor 0
+C     624 - 761    MX     survivor 2   survivor 1
+B     467 - 604    R0     survivor 4   survivor 7
+A     230 - 367    MX     survivor 5   survivor 6
+===== ============ ====== ============ ===============
+
+======== ============ ========================================================
+channel  y            contents
+======== ============ ========================================================
+3        1155 - 1255  context macro pins, ``trellis`` at the spine end
+2        761 - 861    survivors 0 to 3, their BIST comparators
+1        367 - 467    survivors 4 to 7, their BIST comparators
+======== ============ ========================================================
+
+Survivor macro m takes 16 bits from macro m - 1. In this order every hop crosses a channel or
+the spine, except the hop from macro 3 to macro 4, which runs from channel 2 down to channel 1.
+Macro 0 takes the decisions from the trellis down the spine, and macro 7, which holds the
+oldest age, is nearest the east strip.
+
+Logic regions
+~~~~~~~~~~~~~
+
+The logic follows the data from the west pads to the east pads.
+
+============= ======================== ===========================================================
+region        extent                   contents
+============= ======================== ===========================================================
+west strip    x < 250                  ``rx_capture``, ``input_fifo``, ``rx_clk`` tree
+north-west    y > 1392, x < 1320       ``frontend``, ``branch_metrics``
+channels      see SRAMs                ``trellis``, survivor datapath, BIST comparators
+spine         x 953 - 1093             ``clk`` trunk, MBIST address and data broadcast
+east strip    x > 1796, y < 1320       ``byte_assembler``, ``tx_interface``
+south band    y < 230                  ``spi_regs``, ``jtag_tap``, ``mbist``
+============= ======================== ===========================================================
+
+Boundary-scan cells sit beside their pads.
+
+Pin sides
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 30 10
+
+   * - side
+     - signals
+     - supply
+     - reserved
+   * - west
+     - ``rx_clk``, ``rx_sym[9:0]``, ``rx_tag[2:0]``, ``rx_valid`` (15)
+     - 2 VDD, VSS, IOVDD, IOVSS
+     - 0
+   * - north
+     - ``rx_seg_sync`` and ``rx_field_sync`` westmost, ``test_so[7:0]``, ``pmon_a`` and
+       ``pmon_b`` eastmost (12)
+     - VDD, VSS, 3 I/O supply
+     - 3
+   * - east
+     - ``tx_*`` (15), ``tx_clk`` in the middle
+     - VSS below the keep-out, VDD, VSS, IOVDD and IOVSS beside it
+     - 0
+   * - south
+     - ``clk``, ``rst_n``, SPI (4), JTAG (5), ``test_mode``, ``test_scan_en`` (13)
+     - VDD, VSS, 3 I/O supply
+     - 2
+
+The east edge below the keep-out runs from die y 320 to 1680, room for 1360 / 80 = 17 pads, and
+holds the 15 outputs and one VSS. Reserved positions hold I/O filler with no bond pad.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the standard-cell area (no fill, decap or tap cells) plus the SRAM area, over
+the core area less the keep-out. The target is 52%, measured by the project's floorplan check.
+
+================================================ ==============
+item                                             area (um2)
+================================================ ==============
+core, 1930 x 1930                                3,724,900
+keep-out, 610 x 610                              372,100
+core less keep-out                               3,352,800
+SRAMs, 11 x 96,267 (kit's Liberty)               1,058,933
+52% of the core less keep-out                    1,743,456
+left for standard cells                          684,523
+================================================ ==============
+
+The command's ``utilisation_pct`` counts cells and macros, the monitor's 372,100 um2 included,
+over the whole core. At the target it reads (1,743,456 + 372,100) / 3,724,900 = 56.8%, about
+5 points higher, and it is reported beside the project's figure. At RTL freeze the core side
+becomes the square root of (A + 1,058,933 um2) / (0.52 x 0.9), with A the measured
+standard-cell area after scan and repair. The estimate of 0.6 mm2 gives about 1880 um.
+
+Clocking
+--------
+
+======== =============================== ===================================================
+clock    route                           sinks
+======== =============================== ===================================================
+clk      south pad, trunk up the spine   registers in every region, 44 SRAM clock pins on
+                                         their own branch
+rx_clk   west pad, local tree            16 rising-edge and 16 falling-edge capture flops,
+                                         FIFO write side, all in the west strip
+jtag_tck south pad                       ``jtag_tap`` and MBIST command and status registers
+                                         in the south band, boundary cells around the ring
+tx_clk   ``clk`` falling-edge divider    ``tx_clk`` pad, through the EXTEST multiplexer
+======== =============================== ===================================================
+
+Every macro has four clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``), 44 in
+all. They hang on a branch of their own that is balanced about 0.5 ns ahead of the register
+sinks. The early macro clock covers most of the macros' input hold (DIN hold up to 1.03 ns at
+the slow corner, kit's Liberty) at every corner without hold buffers, and adds 0.5 ns to the
+read path (Budgets). It takes 0.5 ns from the paths into the macros, which start at registers
+in the channels and need at most 0.85 ns of setup (WEN and MEN).
+
+``tx_clk`` comes from a divide-by-2 register on the falling edge of ``clk`` in the east strip,
+and reaches its pad, in the middle of the output group, through the same EXTEST multiplexer as
+the data. It is a generated clock on the ``tx_clk`` port. The ``jtag_tdo`` flop sits beside its
+pad and the ``jtag_tck`` pad beside that.
+
+In shift and capture, ``clk``, ``rx_clk`` and ``jtag_tck`` come from their own pads at 25 MHz
+through the same trees. The kit's Liberty limits fanout to 8, and sign-off applies that to the
+clock trees too, so no clock buffer drives more than 8 sinks.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 in the 40 um gap is joined to every VDD and VSS pad.
+TopMetal2 straps run horizontally and TopMetal1 straps vertically over the whole core, the
+keep-out included. Metal5 straps run over the standard-cell regions and across every SRAM,
+where they join its Metal4 supply stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``). Standard-cell
+rows have Metal1 follow-pin rails. No Metal5 or lower supply wire enters the keep-out, and the
+monitor takes its supply from its TopMetal1 pins.
+
+The requirement allows 2% static drop per rail at 1.25 times the full-load power, 24 mV at
+1.2 V. Static drop is linear in current, so at the workload's power (eight channels on the comb
+path, 86.1 Msym/s) the limit is 24 / 1.25 = 19.2 mV, which is 1.6%. The chip is one level, so
+the whole of it belongs to this grid.
+
+================================================== ==========
+item                                               power
+================================================== ==========
+SRAM reads per symbol, 3 context + 8 survivor,     286 pJ
+11 x 26.0 pJ
+SRAM writes per symbol, 11 x 33.4 pJ               368 pJ
+SRAMs at 86.1 Msym/s, 654 pJ per symbol            56 mW
+logic and clock trees                              64 mW
+core                                               120 mW
+================================================== ==========
+
+The SRAM energies are typical figures from the kit's Liberty. Sync slots make no access, so
+56 mW is an upper bound. The logic figure, and with it the total, is an estimate, to be replaced
+by the power measured from the workload run. At 120 mW the core draws 100 mA, 20 mA for each of
+the five VDD pads, and 19.2 mV at 100 mA allows an effective grid resistance of about 0.19 ohm.
+
+Budgets
+-------
+
+All figures are at the slow corner (1.08 V, 125 C) unless stated, with 0.22 ns setup and
+0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - item
+     - derivation
+   * - SRAM read to capture
+     - 7.299 - 0.22 - 5.55 x 1.05 (access with 5% OCV) = 1.25 ns, less the capture flop's
+       setup, about 0.3 ns at the slews expected there (kit's Liberty). That leaves about
+       0.95 ns for wire, plus about 0.5 ns from the early macro clock. The capture register
+       therefore sits at the macro pins (T2), which may carry only 64 fF.
+   * - DDR input
+     - Edges are 10 ns apart. Data is valid from 4.5 ns after one edge to 1.0 ns after the
+       next, and is captured by the next, so there are 5.5 ns of setup and 1.0 ns of hold at
+       the pins. ``sg13g2_IOPadIn`` passes a rising edge in 0.13 to 0.37 ns but a falling
+       one in 0.7 to 0.94 ns at a sharp edge, and about 1.3 ns at the board's 1 ns transition
+       (kit's Liberty). Hold at the falling-edge flops is then 1.0 + 0.13 - (0.94 to 1.3) =
+       0.19 to -0.17 ns before the ``rx_clk`` insertion and uncertainty, so about 0.7 ns of
+       delay goes in front of those 16 flops, sized by the hold check at both corners. It
+       comes out of the setup margin and counts in the hold-buffer share.
+   * - output bus
+     - The data registers load on alternate ``clk`` cycles, and ``tx_clk`` rises 1.5 periods
+       (10.95 ns) after the data change. Against the 6.5 ns output delay that is 4.45 ns of
+       setup margin, and the next change comes 2 x 7.299 - 10.95 = 3.65 ns after the edge,
+       both before uncertainty and OCV. 5% OCV on about 4.9 ns of pad path on each side costs
+       about 0.5 ns. Timing uses a multicycle of 2 for setup and 1 for hold from ``clk`` to
+       ``tx_clk``, and an RTL assertion holds the data registers to the load cycles.
+   * - JTAG
+     - 40% of the 50 ns TCK period is 20 ns at each pin. TDI and TMS have 30 ns. TDO changes
+       on the falling edge at 25 ns and must reach its pin 20 ns before the rising edge at
+       50 ns, which leaves 5 ns from pin to pin. The falling TCK edge takes 0.7 to 1.3 ns
+       through its input pad, and ``sg13g2_IOPadTriOut16mA`` takes 4.1 to 4.35 ns at 10 pF
+       (kit's Liberty). With clock-to-Q and uncertainty on top, a shortfall near 1 ns is
+       expected. The budget is kept, and a miss that remains stays listed with its figure.
+   * - hold buffers
+     - Under 8% of the standard-cell area, about 48,000 um2 at the estimated 0.6 mm2. The
+       shares are the 16 DDR delays, the macro inputs that the early clock leaves short, and
+       hold in shift at the fast corner between neighbouring chain flops, the largest and
+       least known.
+   * - cells
+     - 31,000 logic cells are planned. The unit estimates add up to about 23,000 (frontend
+       8,000, trellis and branch metrics 5,000, byte assembly and output 2,600, MBIST 2,000,
+       SPI 1,800, FIFO 1,200, survivor datapath 1,000, TAP 900, rest 500). The first synthesis
+       count is recorded in the runs record. If it is more than 10% off 31,000 at D = 16, the
+       planned size is corrected here, and the design is neither padded nor cut.
+   * - area
+     - About 0.6 mm2 of standard cells after scan and repair (estimate) plus 1.059 mm2 of
+       SRAM (kit's Liberty) is 1.66 mm2, 49.5% of the trial core less the keep-out. The
+       outline is set at RTL freeze so that the measured area gives 52%.
+
+The figures that the sign-off command does not measure are checked by the project's own
+scripts: utilization as defined above, keep-out contents, pin sides, chain count and balance,
+lockup latches, hold-buffer share, BIST cycles on the final netlist, and the scan shift through
+every chain. Faults found in review, their fixes and the runs that cover them are listed in the
+design review record.

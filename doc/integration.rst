@@ -1,0 +1,148 @@
+Integration notes
+=================
+
+Granville-VSB takes symbols of eight ATSC 8-VSB channels from a multichannel tuner-demodulator
+on a DDR bus, and hands decoded bytes with erasure flags to the transport processor on a
+forwarded-clock byte bus. It is controlled over SPI and tested through an IEEE 1149.1 TAP. Ports
+and registers are specified in the Granville-VSB interface document, and timing budgets in the
+Budgets section of the Granville-VSB specification.
+
+Board
+-----
+
+The kit has no pad with a pull-up or pull-down, so every pull is on the board.
+
+================================ ===============================================================
+signal or item                   requirement
+================================ ===============================================================
+``jtag_tms``, ``jtag_tdi``       pull-up on the board
+``jtag_trst_n``                  low at every power-up, from the board's power-on reset or from
+                                 a pull-down that a JTAG tester overrides. Never a pull-up:
+                                 the TAP has no other power-up reset and could start in EXTEST
+                                 with the output bus held by the boundary register.
+``test_mode``, ``test_scan_en``  low in the application
+``rst_n``                        low from power-up until the supplies are stable
+outputs                          timing holds for up to 10 pF on each output
+inputs                           transitions of 1 ns or faster at the pins
+supplies                         five pads each of VDD, VSS, IOVDD and IOVSS, all connected
+reserved positions               five, no bond pad, NC in the pinout
+================================ ===============================================================
+
+Power-up and reset
+------------------
+
+#. Power up with ``rst_n`` and ``jtag_trst_n`` low.
+#. Start ``clk`` and ``rx_clk``, in either order.
+#. Release ``rst_n``. The ``clk`` and ``rx_clk`` domains leave reset through their own
+   synchronisers. The input bus drops every word, without counting it, until the ``clk`` side's
+   release has crossed into ``rx_clk`` (four ``rx_clk`` rising edges at most).
+#. Configure over SPI. An SPI frame that started before the release reached ``clk`` is
+   ignored until ``spi_cs_n`` rises. ``BLANK_MEAN`` acts only at a reset, so a new value is
+   written with the soft reset set (``CONTROL`` = 1), and the soft reset is then cleared.
+#. Release ``jtag_trst_n`` when the TAP is to be used. A TAP left in reset does not affect
+   decoding.
+
+Each channel locks at its first field sync segment after reset, shown in ``STATUS`` bits 7:0.
+A channel sends nothing before it locks. Its first byte is byte 0 of the field that follows the
+lock, with ``tx_seg_start``, released at about slot 232 of that field's first data segment.
+The channel's stream then continues without gaps.
+
+The SPI soft reset (``CONTROL`` bit 0) holds the whole decoder, drops the bytes still in it and
+in the output queue, and clears every channel's lock. SPI registers, counters and the input
+FIFO keep running, and the FIFO stays empty. After the soft reset is cleared each channel locks
+again at its next field sync. ``rst_n`` does the same and also resets the SPI registers.
+
+Input bus
+---------
+
+Each edge of ``rx_clk``, rising and falling, carries one 16-bit word (``rx_sym``, ``rx_tag``,
+``rx_seg_sync``, ``rx_field_sync``, ``rx_valid``). At 50 MHz the edges are 10 ns apart.
+
+========================================================= ========
+at the pins, against the ``rx_clk`` edge that launches it value
+========================================================= ========
+word may change, earliest                                 1.0 ns
+word settled, latest                                      4.5 ns
+========================================================= ========
+
+The word is captured by the next edge. The bus carries at most 100 Mwords/s, and eight
+channels need 86.1 Msym/s. Words of one channel must arrive in symbol order, and idle edges
+carry ``rx_valid`` = 0. ``rx_clk`` is asynchronous to ``clk``, and words that find the input
+FIFO full are counted in ``FIFO_DROPS``.
+
+Output bus
+----------
+
+The receiver samples ``tx_data``, ``tx_erasure``, ``tx_tag``, ``tx_seg_start`` and ``tx_valid``
+on the rising edge of ``tx_clk``, which runs at half the ``clk`` rate (68.5 MHz). At the pins,
+with 10 pF loads, the outputs are settled at least 6.5 ns before each rising edge and held
+until it. By design they change 10.95 ns before the edge and again 3.65 ns after it, before pad
+skew. ``tx_clk`` runs except while ``rst_n`` is low.
+
+A byte is transferred at each rising edge with ``tx_valid`` = 1, and there is no back-pressure.
+The bus carries up to 68.5 Mbytes/s, against about 21.4 Mbytes/s for eight channels. Bytes of
+one channel leave in transmit order, and ``tx_tag`` tells the channels apart. ``tx_erasure``
+marks a byte that depends on a blanked symbol, for erasure decoding in the Reed-Solomon decoder,
+and ``tx_seg_start`` marks the first byte of a transport packet. Bytes lost to a full output
+queue are counted in ``OUT_DROPS``.
+
+SPI
+---
+
+The SPI slave uses mode 0 at up to 10 MHz, with each ``spi_sclk`` level held for at least
+45 ns, because the inputs are sampled in ``clk``. A frame is 24 bits, most significant first:
+read flag, 7-bit address, 16 data bits. Read data appears on ``spi_miso`` over the last 16
+bits. The usual settings are ``PATH_MODE`` (automatic path choice by default, or direct or comb
+per channel), and ``BLANK_FACTOR``, ``BLANK_FLOOR`` and ``BLANK_MEAN`` for the impulse blanker.
+A ``PATH_MODE`` write takes effect at the channel's next segment boundary. ``STATUS`` shows each
+channel's lock and current path, and the counters clear when written.
+
+Memory BIST
+-----------
+
+The memory BIST runs March C- on all eleven SRAMs at the ``clk`` rate, with ``test_mode`` low.
+It is run through the TAP:
+
+#. Set the soft reset over SPI (``CONTROL`` = 1). A start without it is refused.
+#. Load instruction MBIST_CTRL (``1000``) and shift in 0, then shift in 1. The controller arms
+   on the low level and starts on the high one.
+#. Load instruction MBIST_STATUS (``1001``) and shift out its 16 bits until done (bit 0) is
+   set. A run takes about 5,200 ``clk`` cycles, 38 us at 137 MHz. Pass is bit 3, and bits 15:5
+   flag the failing macros. Refused (bit 2) means the soft reset was not set and nothing ran.
+#. Load MBIST_CTRL and shift in 0, which releases the start level. Another run needs a new
+   rising level.
+#. Clear the soft reset. The SRAMs now hold March data, so every channel locks again at its
+   next field sync and starts its decoder contexts from start values.
+
+``rst_n`` during a run stops it. A TAP reset during a run lets it complete.
+
+Test engineering
+----------------
+
+Scan uses ``test_mode`` = 1 and eight chains, with heads on ``rx_sym[7:0]`` and tails on
+``test_so[7:0]``. Their lengths are equal within 2%. Shift (``test_scan_en`` = 1) runs ``clk``,
+``rx_clk`` and ``jtag_tck`` at 25 MHz from their own pads, in phase. Every asynchronous reset
+comes straight from ``rst_n`` in ``test_mode``, so ``rst_n`` is held high during shift and
+capture.
+
+Capture (``test_scan_en`` = 0) pulses one clock domain at a time. Three tester clocks cannot be
+aligned within the 50 ps hold uncertainty, so a pattern that pulses two domains in one capture
+can capture a value launched by the other, and the pattern set must not contain one.
+
+Chains cross clock domains through lockup latches, and falling-edge flops sit behind a latch on
+their own clock. The flow writes the chain description, every chain's cells in shift order,
+with the hand-off views.
+
+Process monitor
+---------------
+
+The process monitor that product engineering uses to bin wafers is a black box
+(``process_monitor``) in the 610 x 610 um keep-out at the north-east corner of the core. Its
+pins ``PAD_A`` and ``PAD_B`` connect to the pads ``pmon_a`` and ``pmon_b`` (``sg13g2_IOPadAnalog``,
+the two eastmost on the north edge), and ``VDD`` and ``VSS`` to the core grid on TopMetal1. Only
+TopMetal1 and TopMetal2 of the chip cross the keep-out, and no cell is placed there.
+
+The project provides the monitor's abstract, a Liberty view and a stub model with no function.
+In the chip's GDS the monitor is a placeholder cell of the same name, holding fill shapes and a
+label on each pin so that the density rules hold. Product engineering replaces that cell, by
+name, with the monitor's layout, and the merged GDS is then checked again for DRC.
