@@ -52,11 +52,13 @@ Encoder index
 
 Twelve trellis encoders are interleaved symbol by symbol (ATSC A/53 Part 2, trellis code
 interleaver). The encoder index advances by one, modulo 12, on every symbol of a data segment,
-segment sync symbols included, and holds through the field sync segment. It is 8 at position 0
-of the first data segment after a field sync, so that the first data symbol of a field
-(position 4) belongs to encoder 0. In data segment ``n`` of a field (``n`` = 0, 1, ...), the
-symbol at position ``p`` belongs to encoder ``(4*n + p - 4) mod 12``. The four encoders that own
-positions 0 to 3 of a segment skip that turn, because those slots carry sync.
+segment sync symbols included, and holds through the field sync segment. A channel's index is
+set at its lock so that the first data symbol after that field sync (position 4) belongs to
+encoder 0, and it is never set again. A broadcast field has 312 x 832 symbols in its data
+segments, a multiple of 12, so every field then starts at encoder 0, as A/53 requires. The
+testbench's fields of 4 data segments start at encoders 0, 4, 8, 0 in turn, and the decoder does
+not depend on the difference. The four encoders that own positions 0 to 3 of a segment skip that
+turn, because those slots carry sync.
 
 The context of a data symbol is ``12 * channel + encoder`` (0 to 95). A context's turns are its
 data symbols, in order. Because each encoder gets exactly 69 turns per data segment, every
@@ -273,6 +275,19 @@ Each context keeps a blank history of ``D + 1`` bits, bit 0 the current turn's b
 comb flag on the comb path). The output dibit is an erasure when bit ``D - 1`` is set, or, when it
 was decided on the direct path, when bit ``D`` is set, because the postcoder also used the
 previous symbol. A byte is an erasure when any of its four dibits is.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* A start turn clears the blank history, so on the direct path a blanked symbol among the last
+  12 of the lock field sync (the previous symbols of the first turns) does not flag the first
+  byte, although that byte's first bit is postcoded with it.
+* A blanked symbol raises the mean by its clipped magnitude. At a factor of 3.0, a burst of full
+  scale symbols lifts the threshold past 511 from about its tenth symbol, and the rest of the
+  burst is not blanked.
+* The previous-symbol sign that seeds the precoder state at a start or a comb-to-direct switch is
+  a raw slicer decision, so it is wrong where noise and interference exceed one level spacing on
+  a +1 or -1 symbol.
 
 Memories
 --------

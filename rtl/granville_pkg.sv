@@ -59,4 +59,18 @@ package granville_pkg;
     logic       seg_start;
   } byte_t;
 
+  // broadcast from the MBIST controller to every macro wrapper
+  typedef struct packed {
+    logic       enable;
+    logic       port;
+    logic       access;
+    logic       write;
+    logic       read;
+    logic [7:0] address;
+    logic       data;
+    logic       compare;
+    logic       expect_bit;
+    logic       clear;
+  } bist_bus_t;
+
 endpackage

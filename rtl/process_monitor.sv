@@ -1,0 +1,9 @@
+(* blackbox *)
+module process_monitor (
+  inout wire PAD_A,
+  inout wire PAD_B,
+  inout wire VDD,
+  inout wire VSS
+);
+
+endmodule
