@@ -60,8 +60,9 @@ must arrive in symbol order, and the bus may carry at most one word per edge.
 The FIFO holds 8 pairs. A pair that finds it full is dropped and its valid words are counted in
 ``FIFO_DROPS``. The input drops every word without counting it while ``rst_n`` is low, until
 ``clk`` has released its reset and that release has crossed into ``rx_clk`` (four ``rx_clk``
-rising edges at most), and while the SPI soft reset is set. A word on the first ``rx_clk``
-edge after ``rx_clk``'s own reset is released is accepted when the ``clk`` side is ready.
+rising edges at most), and while the SPI soft reset is set. Words on the first ``rx_clk`` edges
+after ``rst_n`` rises are therefore dropped without a count, and words from the fourth rising
+edge on are accepted once the ``clk`` side has left reset.
 
 Output bus
 ----------
@@ -71,7 +72,8 @@ Output bus
 change 1.5 ``clk`` periods before that edge and hold for one ``tx_clk`` period. A byte is
 transferred on every rising edge with ``tx_valid`` = 1. While ``tx_valid`` = 0 the other outputs
 are 0. There is no back-pressure. In ``rst_n`` or the soft reset, ``tx_valid`` is 0 and
-``tx_clk`` keeps running except during ``rst_n``.
+``tx_clk`` keeps running except during ``rst_n``. A byte already loaded into the output registers
+when the soft reset is set still completes its ``tx_clk`` period.
 
 Bytes of one channel leave in transmit order. Bytes of different channels may interleave in any
 order. After a reset each channel's stream starts again with byte 0 of the field that follows its
@@ -115,7 +117,7 @@ address name           type reset    bits
 ======= ============== ==== ======== ======================================================
 
 RC counters clear on any write to their address. A write and an event in the same cycle leave
-the count at 1. ``PATH_MODE`` is read by each channel at position 0 of every data segment, so a
+the count at the number of events in that cycle (1, or 2 for a dropped pair of words). ``PATH_MODE`` is read by each channel at position 0 of every data segment, so a
 write takes effect at the next segment boundary; a write in the same cycle as the boundary takes
 effect at the one after. ``BLANK_FACTOR`` and ``BLANK_FLOOR`` act on the next word, and
 ``BLANK_MEAN`` only at the next reset. Setting the soft reset clears the decoder's state, each
@@ -189,8 +191,8 @@ Requests that meet
 ========================================== =====================================================
 case                                       outcome
 ========================================== =====================================================
-SPI write to a counter in the cycle of an  the count becomes 1
-event
+SPI write to a counter in the cycle of an  the count becomes the number of events in
+event                                      that cycle
 SPI write to ``PATH_MODE`` at a segment    the boundary uses the old value
 boundary
 SPI read while the register changes        the value sampled after the address is returned

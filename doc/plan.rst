@@ -81,8 +81,8 @@ Front end
 
 The front end keeps each channel's framing, blanker, comb delay line and path comparator in
 flip-flops. Every per-channel register updates in the cycle that processes that channel's word,
-so one channel's words may arrive in consecutive cycles. One clock gate per channel enables the
-channel's registers.
+so one channel's words may arrive in consecutive cycles. Two clock gates per channel enable its
+registers, one for the framing, blanker and delay line and one for the comparator sums.
 
 Position and lock
 ~~~~~~~~~~~~~~~~~
@@ -118,13 +118,13 @@ cannot leave every later symbol blanked.
 Comb
 ~~~~
 
-Each channel has a 12-entry delay line of the symbol and its blank flag, addressed by a slot
-counter that advances on every word of the channel. The entry read for a word holds the word 12
-slots earlier. The word is then written into that entry, except at positions 0 to 3 of any
-segment, where the entry keeps its value. Through segment sync the delay line therefore holds
-each encoder's previous data symbol, so that the four encoders that skip a turn at positions 0
-to 3 compare with their own previous symbol 24 slots back. After a field sync segment the delay
-line holds its repeated last 12 symbols, which are the previous field's last data symbols.
+Each channel has a 12-entry delay line of the symbol and its blank flag, shifted by every word of
+the channel, so the entry that leaves it is the word 12 slots earlier. At positions 0 to 3 of any
+segment the leaving entry is shifted in again in place of the word. Through segment sync the
+delay line therefore holds each encoder's previous data symbol, so that the four encoders that
+skip a turn at positions 0 to 3 compare with their own previous symbol 24 slots back. After a
+field sync segment the delay line holds its repeated last 12 symbols, which are the previous
+field's last data symbols.
 
 The comb output is ``y = x - x12`` (11 bits), with ``x12`` the delayed symbol. The comb blank
 flag is the symbol's own flag or the delayed flag.
@@ -343,9 +343,10 @@ Byte assembly
 ~~~~~~~~~~~~~
 
 Each context keeps a byte phase, a partial byte and an erasure flag. The output dibit of a turn
-has byte phase ``(n - 15) mod 4``, with ``n`` the turn's index within the field, so the phase
-restarts at each channel's first data segment after a field sync. Four dibits of one context, most
-significant first, make a byte.
+has byte phase ``(n - 15) mod 4``, with ``n`` the turn's index counted from the lock. A field
+holds a multiple of 4 data segments (312 in broadcast), so every field starts at phase 0 and the
+phase never needs to be set again after the lock. Four dibits of one context, most significant
+first, make a byte.
 
 Byte order
 ~~~~~~~~~~
@@ -360,7 +361,7 @@ for its context's next slot, data or sync. Bytes of one channel thus leave in tr
 never two in one cycle. Bytes of different channels are ordered by their send cycle.
 
 The first byte of each transport packet carries ``seg_start``. A channel counts its sent bytes
-modulo 207 and restarts the count at the field's byte 0, whose first dibit is put out at position
+modulo 207 from the first field's byte 0 after the lock, whose first dibit is put out at position
 ``4 + 12 * (D - 1)`` (184) of the first data segment.
 
 Output queue and bus

@@ -1,0 +1,107 @@
+module blanker
+  import granville_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                clear,
+  input  logic [CHANNELS-1:0] channel_clk,
+  input  logic                valid,
+  input  logic [2:0]          channel,
+  input  logic [2:0]          next_channel,
+  input  logic [9:0]          sym,
+  input  logic [3:0]          factor,
+  input  logic [8:0]          floor_level,
+  input  logic [8:0]          nominal_mean,
+  output logic                blank
+);
+
+  // BLANK_MEAN reset value in units of 1/32
+  localparam logic [13:0] RESET_MEAN = 14'd2048;
+
+  logic [13:0] mean_store [CHANNELS];
+  logic [13:0] mean;
+  logic [13:0] mean_next;
+  logic [13:0] mean_d;
+  logic [13:0] mean_fetched;
+
+  // the next word's mean is fetched a cycle ahead, from this cycle's result when the channel
+  // repeats, to keep the channel multiplexer out of the update loop
+  assign mean_fetched = valid && next_channel == channel ? mean_next : mean_store[next_channel];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mean <= RESET_MEAN;
+    end else if (clear) begin
+      mean <= {nominal_mean, 5'b0};
+    end else begin
+      mean <= mean_fetched;
+    end
+  end
+
+  // magnitude
+  logic [9:0] absolute;
+  logic [8:0] magnitude;
+
+  assign absolute = sym[9] ? 10'(-sym) : sym;
+  assign magnitude = absolute[9] ? 9'd511 : absolute[8:0];
+
+  // threshold decisions without forming the threshold
+  // scaled >> 2 is the product term, so both compares are made on scaled
+  logic [12:0] scaled;
+  logic        below_product;
+  logic        product_over_floor;
+  logic        above_floor;
+
+  assign scaled = factor * mean[13:5];
+  assign below_product = scaled < {2'b00, magnitude, 2'b00};
+  assign product_over_floor = scaled > {2'b00, floor_level, 2'b11};
+  assign above_floor = magnitude > floor_level;
+  assign blank = above_floor & below_product;
+
+  // next mean for each clip value
+  // mean + floor((clip * 32 - mean) / 16) = mean - ceil(mean / 16) + 2 * clip, and the product
+  // term (factor * M) >> 2 is split at bit 2 of M so that the sum stays one adder tree
+  logic [13:0] sixteenth;
+  logic [13:0] decayed;
+  logic [10:0] high_product;
+  logic [5:0]  low_product;
+  logic [13:0] with_magnitude;
+  logic [13:0] with_floor;
+  logic [13:0] with_product;
+
+  assign sixteenth = (mean + 14'd15) >> 4;
+  assign decayed = mean - sixteenth;
+  assign high_product = factor * mean[13:7];
+  assign low_product = factor * mean[6:5];
+  assign with_magnitude = decayed + {4'b0, magnitude, 1'b0};
+  assign with_floor = decayed + {4'b0, floor_level, 1'b0};
+  assign with_product = mean - sixteenth + {2'b0, high_product, 1'b0} + {9'b0, low_product[5:2], 1'b0};
+
+  always_comb begin
+    if (!blank) begin
+      mean_next = with_magnitude;
+    end else if (product_over_floor) begin
+      mean_next = with_product;
+    end else begin
+      mean_next = with_floor;
+    end
+  end
+
+  assign mean_d = clear ? {nominal_mean, 5'b0} : mean_next;
+
+  // per-channel mean, written only through the channel's gated clock
+  for (genvar c = 0; c < CHANNELS; c++) begin : channel_mean
+    logic [13:0] stored;
+
+    always_ff @(posedge channel_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= RESET_MEAN;
+      end else begin
+        stored <= mean_d;
+      end
+    end
+
+    assign mean_store[c] = stored;
+  end
+
+endmodule

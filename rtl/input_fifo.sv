@@ -1,0 +1,187 @@
+module input_fifo
+  import granville_pkg::*;
+(
+  input  logic       rx_clk,
+  input  logic       rx_rst_n,
+  input  rx_word_t   first_word,
+  input  rx_word_t   second_word,
+  input  logic       pair_write,
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       clear,
+  input  logic       word_ready,
+  output rx_word_t   word,
+  output logic       word_valid,
+  output logic [1:0] drop_words
+);
+
+  localparam int DEPTH = 8;
+
+  function automatic logic [3:0] gray(input logic [3:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // read side ready, crossing into rx_clk
+  logic read_ready;
+  logic write_ready;
+
+  sync_2ff u_ready_sync (
+    .clk   (rx_clk),
+    .rst_n (rx_rst_n),
+    .d     (read_ready),
+    .q     (write_ready)
+  );
+
+  // write side
+  rx_word_t   first_store [DEPTH];
+  rx_word_t   second_store [DEPTH];
+  logic [3:0] write_binary;
+  logic [3:0] write_gray;
+  logic [3:0] read_gray_synced;
+  logic       full;
+  logic       first_drop_toggle;
+  logic       second_drop_toggle;
+  logic [3:0] write_binary_next;
+
+  assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
+  assign write_binary_next = write_binary + 4'd1;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+      first_drop_toggle <= 1'b0;
+      second_drop_toggle <= 1'b0;
+    end else if (pair_write && write_ready) begin
+      if (!full) begin
+        write_binary <= write_binary_next;
+        write_gray <= gray(write_binary_next);
+      end else begin
+        first_drop_toggle <= first_drop_toggle ^ first_word.valid;
+        second_drop_toggle <= second_drop_toggle ^ second_word.valid;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
+    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+      if (!rx_rst_n) begin
+        first_store[i] <= '0;
+        second_store[i] <= '0;
+      end else if (pair_write && write_ready && !full && write_binary[2:0] == i) begin
+        first_store[i] <= first_word;
+        second_store[i] <= second_word;
+      end
+    end
+  end
+
+  // pointer crossings
+  logic [3:0] read_gray;
+  logic [3:0] write_gray_synced;
+
+  for (genvar b = 0; b < 4; b++) begin : pointer_sync
+    sync_2ff u_write_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (write_gray[b]),
+      .q     (write_gray_synced[b])
+    );
+
+    sync_2ff u_read_sync (
+      .clk   (rx_clk),
+      .rst_n (rx_rst_n),
+      .d     (read_gray[b]),
+      .q     (read_gray_synced[b])
+    );
+  end
+
+  // read side, one word per cycle
+  logic [3:0] read_binary;
+  logic [3:0] read_binary_next;
+  logic       second_next;
+  logic       empty;
+  rx_word_t   head_first;
+  rx_word_t   head_second;
+  logic       take_first;
+  logic       pair_done;
+  logic       load;
+
+  assign empty = read_gray == write_gray_synced;
+  assign head_first = first_store[read_binary[2:0]];
+  assign head_second = second_store[read_binary[2:0]];
+  assign take_first = !second_next && head_first.valid;
+  assign pair_done = !take_first || !head_second.valid;
+  assign read_binary_next = read_binary + 4'd1;
+  assign load = !word_valid || word_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ready <= 1'b0;
+      read_binary <= '0;
+      read_gray <= '0;
+      second_next <= 1'b0;
+      word <= '0;
+      word_valid <= 1'b0;
+    end else begin
+      read_ready <= !clear;
+
+      // the soft reset discards a pair a cycle until the pointers meet, and never moves a
+      // pointer by more than one Gray step
+      if (clear) begin
+        word_valid <= 1'b0;
+        second_next <= 1'b0;
+        if (!empty) begin
+          read_binary <= read_binary_next;
+          read_gray <= gray(read_binary_next);
+        end
+      end else if (load) begin
+        word_valid <= !empty;
+        if (!empty) begin
+          word <= take_first ? head_first : head_second;
+          second_next <= !pair_done;
+          if (pair_done) begin
+            read_binary <= read_binary_next;
+            read_gray <= gray(read_binary_next);
+          end
+        end
+      end
+    end
+  end
+
+  // drop counts, one toggle per word of the pair
+  logic first_drop_synced;
+  logic second_drop_synced;
+  logic first_drop_seen;
+  logic second_drop_seen;
+  logic first_dropped;
+  logic second_dropped;
+
+  sync_2ff u_first_drop_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (first_drop_toggle),
+    .q     (first_drop_synced)
+  );
+
+  sync_2ff u_second_drop_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (second_drop_toggle),
+    .q     (second_drop_synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_drop_seen <= 1'b0;
+      second_drop_seen <= 1'b0;
+    end else begin
+      first_drop_seen <= first_drop_synced;
+      second_drop_seen <= second_drop_synced;
+    end
+  end
+
+  assign first_dropped = first_drop_synced ^ first_drop_seen;
+  assign second_dropped = second_drop_synced ^ second_drop_seen;
+  assign drop_words = {1'b0, first_dropped} + {1'b0, second_dropped};
+
+endmodule
