@@ -58,7 +58,8 @@ falling edges are written to the input FIFO as a pair, if either is valid. Words
 must arrive in symbol order, and the bus may carry at most one word per edge.
 
 The FIFO holds 8 pairs. A pair that finds it full is dropped and its valid words are counted in
-``FIFO_DROPS``. The input drops every word without counting it while ``rst_n`` is low, until
+``FIFO_DROPS``, also while ``clk`` is stopped, up to 65,535 words in one stop. The count is
+kept in ``rx_clk`` in Gray code and reaches the register about 5 ``clk`` cycles after the drop. The input drops every word without counting it while ``rst_n`` is low, until
 ``clk`` has released its reset and that release has crossed into ``rx_clk`` (four ``rx_clk``
 rising edges at most), and while the SPI soft reset is set. Words on the first ``rx_clk`` edges
 after ``rst_n`` rises are therefore dropped without a count, and words from the fourth rising

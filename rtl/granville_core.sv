@@ -56,7 +56,7 @@ module granville_core
   logic [8:0]  blank_mean;
   logic [7:0]  locked;
   logic [7:0]  comb_path;
-  logic [1:0]  fifo_drop_words;
+  logic [15:0] fifo_drop_words;
   logic        out_drop_event;
   logic        blanked_event;
   logic        spi_miso_core;

@@ -1,24 +1,37 @@
 module input_fifo
   import granville_pkg::*;
 (
-  input  logic       rx_clk,
-  input  logic       rx_rst_n,
-  input  rx_word_t   first_word,
-  input  rx_word_t   second_word,
-  input  logic       pair_write,
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       clear,
-  input  logic       word_ready,
-  output rx_word_t   word,
-  output logic       word_valid,
-  output logic [1:0] drop_words
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  rx_word_t    first_word,
+  input  rx_word_t    second_word,
+  input  logic        pair_write,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        word_ready,
+  output rx_word_t    word,
+  output logic        word_valid,
+  output logic [15:0] drop_words
 );
 
   localparam int DEPTH = 8;
 
   function automatic logic [3:0] gray(input logic [3:0] binary);
     return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [15:0] count_gray(input logic [15:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [15:0] count_binary(input logic [15:0] code);
+    logic [15:0] binary;
+    binary[15] = code[15];
+    for (int i = 14; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ code[i];
+    end
+    return binary;
   endfunction
 
   // read side ready, crossing into rx_clk
@@ -39,8 +52,6 @@ module input_fifo
   logic [3:0] write_gray;
   logic [3:0] read_gray_synced;
   logic       full;
-  logic       first_drop_toggle;
-  logic       second_drop_toggle;
   logic [3:0] write_binary_next;
 
   assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
@@ -50,16 +61,9 @@ module input_fifo
     if (!rx_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
-      first_drop_toggle <= 1'b0;
-      second_drop_toggle <= 1'b0;
-    end else if (pair_write && write_ready) begin
-      if (!full) begin
-        write_binary <= write_binary_next;
-        write_gray <= gray(write_binary_next);
-      end else begin
-        first_drop_toggle <= first_drop_toggle ^ first_word.valid;
-        second_drop_toggle <= second_drop_toggle ^ second_word.valid;
-      end
+    end else if (pair_write && write_ready && !full) begin
+      write_binary <= write_binary_next;
+      write_gray <= gray(write_binary_next);
     end
   end
 
@@ -148,40 +152,80 @@ module input_fifo
     end
   end
 
-  // drop counts, one toggle per word of the pair
-  logic first_drop_synced;
-  logic second_drop_synced;
-  logic first_drop_seen;
-  logic second_drop_seen;
-  logic first_dropped;
-  logic second_dropped;
+  // drop counters, one per word of the pair
+  // each counter steps by one Gray code per dropped word, so the count stays exact while clk
+  // stops, up to 65,535 words dropped within one stop
+  logic        dropping;
+  logic [15:0] first_drop_binary;
+  logic [15:0] first_drop_next;
+  logic [15:0] first_drop_gray;
+  logic [15:0] second_drop_binary;
+  logic [15:0] second_drop_next;
+  logic [15:0] second_drop_gray;
 
-  sync_2ff u_first_drop_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (first_drop_toggle),
-    .q     (first_drop_synced)
-  );
+  assign dropping = pair_write && write_ready && full;
+  assign first_drop_next = first_drop_binary + 16'd1;
+  assign second_drop_next = second_drop_binary + 16'd1;
 
-  sync_2ff u_second_drop_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (second_drop_toggle),
-    .q     (second_drop_synced)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_drop_seen <= 1'b0;
-      second_drop_seen <= 1'b0;
-    end else begin
-      first_drop_seen <= first_drop_synced;
-      second_drop_seen <= second_drop_synced;
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      first_drop_binary <= '0;
+      first_drop_gray <= '0;
+    end else if (dropping && first_word.valid) begin
+      first_drop_binary <= first_drop_next;
+      first_drop_gray <= count_gray(first_drop_next);
     end
   end
 
-  assign first_dropped = first_drop_synced ^ first_drop_seen;
-  assign second_dropped = second_drop_synced ^ second_drop_seen;
-  assign drop_words = {1'b0, first_dropped} + {1'b0, second_dropped};
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      second_drop_binary <= '0;
+      second_drop_gray <= '0;
+    end else if (dropping && second_word.valid) begin
+      second_drop_binary <= second_drop_next;
+      second_drop_gray <= count_gray(second_drop_next);
+    end
+  end
+
+  // drop counter crossings
+  logic [15:0] first_drop_synced;
+  logic [15:0] second_drop_synced;
+
+  for (genvar b = 0; b < 16; b++) begin : drop_sync
+    sync_2ff u_first_drop_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (first_drop_gray[b]),
+      .q     (first_drop_synced[b])
+    );
+
+    sync_2ff u_second_drop_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (second_drop_gray[b]),
+      .q     (second_drop_synced[b])
+    );
+  end
+
+  // words dropped since the last cycle
+  // both sides reset to code 0 from rst_n, and the counters step only once the read side is
+  // ready, so neither order of reset release shows a step here
+  logic [15:0] first_drop_count;
+  logic [15:0] second_drop_count;
+  logic [15:0] drop_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_drop_count <= '0;
+      second_drop_count <= '0;
+      drop_seen <= '0;
+      drop_words <= '0;
+    end else begin
+      first_drop_count <= count_binary(first_drop_synced);
+      second_drop_count <= count_binary(second_drop_synced);
+      drop_seen <= first_drop_count + second_drop_count;
+      drop_words <= first_drop_count + second_drop_count - drop_seen;
+    end
+  end
 
 endmodule

@@ -12,7 +12,7 @@ module spi_regs (
   output logic [8:0]  blank_mean,
   input  logic [7:0]  locked,
   input  logic [7:0]  comb_path,
-  input  logic [1:0]  fifo_drop_words,
+  input  logic [15:0] fifo_drop_words,
   input  logic        out_drop_event,
   input  logic        blanked_event
 );
@@ -181,7 +181,7 @@ module spi_regs (
   // counters, saturating and cleared by a write
   logic [16:0] fifo_drops_sum;
 
-  assign fifo_drops_sum = {1'b0, fifo_drops} + {15'b0, fifo_drop_words};
+  assign fifo_drops_sum = {1'b0, fifo_drops} + {1'b0, fifo_drop_words};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,7 +190,7 @@ module spi_regs (
       blanked_count <= '0;
     end else begin
       if (write_strobe && write_address == FIFO_DROPS_ADDRESS) begin
-        fifo_drops <= {14'b0, fifo_drop_words};
+        fifo_drops <= fifo_drop_words;
       end else if (fifo_drops_sum[16]) begin
         fifo_drops <= 16'hffff;
       end else begin
