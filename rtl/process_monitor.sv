@@ -1,4 +1,3 @@
-(* blackbox *)
 module process_monitor (
   inout wire PAD_A,
   inout wire PAD_B,

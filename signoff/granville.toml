@@ -1,0 +1,166 @@
+include = "signoff/granville.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/granville/synth.v"
+odb = "build/granville/final.odb"
+gds = "build/granville/final.gds"
+
+# pad ring
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/bist.sdc"]
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_model/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "process_monitor"
+lef = "views/process_monitor.lef"
+gds = "build/views/process_monitor.gds"
+lib = { slow = "views/process_monitor.lib", typical = "views/process_monitor.lib", fast = "views/process_monitor.lib" }
+model = ["rtl/process_monitor.sv"]
+
+# port budgets in the other modes
+# BIST runs with the input FIFO and the output bus live, so their pins keep the budgets of
+# functional mode.
+[[timing.port]]
+name = ["rx_sym*", "rx_tag*", "rx_seg_sync", "rx_field_sync", "rx_valid"]
+modes = ["bist"]
+input_ns = [1.0, 4.5]
+both_edges = true
+
+[[timing.port]]
+name = ["tx_data*", "tx_erasure", "tx_tag*", "tx_seg_start", "tx_valid"]
+modes = ["bist"]
+output_ns = [0.0, 6.5]
+
+# The tester drives inputs from 10% to 40% of the scan cycle after the edge of the pin's
+# own clock and strobes outputs at 75% of it.
+[[timing.port]]
+name = ["rx_*", "jtag_tdi", "jtag_tms"]
+modes = ["shift", "capture"]
+input_pct = [10.0, 40.0]
+
+[[timing.port]]
+name = ["tx_data*", "tx_erasure", "tx_tag*", "tx_seg_start", "tx_valid", "jtag_tdo", "test_so*"]
+modes = ["shift", "capture"]
+output_pct = [0.0, 25.0]
+
+# board model, 10 pF on every output
+[[timing.port]]
+name = ["*"]
+load_ff = 10000.0
+
+# The output pads used here allow 0.66 to 2.2 pF in their Liberty, although their tables reach
+# beyond the board's 10 pF.
+[[timing.macro_pin]]
+name = ["u_pad_tx_*/pad", "u_pad_spi_miso/pad", "u_pad_jtag_tdo/pad", "u_pad_test_so_*/pad"]
+reason = "the board load of 10 pF lies above the pad's Liberty limit and inside its tables"
+
+[[timing.analog_port]]
+name = ["pmon_a", "pmon_b"]
+reason = "the process monitor's pins reach the pads directly, for product engineering's probes"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["*u_core_reset*", "*u_rx_reset*"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released through one reset synchroniser in clk and one in rx_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test_mode every asynchronous reset comes straight from the rst_n pin, which the tester holds inactive through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously, and jtag_trst_n is released while TCK is stopped or TMS is high, which keeps the TAP in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core*"]
+to = ["*gen_status_sync*first_stage"]
+reason = "each MBIST status bit enters jtag_tck through its own two-flop synchroniser, and the TAP shows pass and the fail flags only a cycle after it has seen done"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_*", "clk", "rst_n", "spi_*", "u_core*"]
+to = ["*u_jtag_tap*"]
+reason = "boundary-scan capture cells sample the pads and the core's outputs only under SAMPLE or EXTEST, while the board test holds them still"
+
+[[crossing]]
+scheme = "static"
+from = ["*u_jtag_tap*"]
+to = ["tx_*"]
+reason = "the EXTEST select and the boundary update stage change only in Update-IR and Update-DR, while the board test has the output bus under TAP control"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+reason = "the SPI pins are outside inputs, oversampled in clk through two-flop synchronisers and edge detected"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_input_fifo*"]
+to = ["*u_write_sync*first_stage", "*u_read_sync*first_stage", "*u_ready_sync*first_stage", "*drop_sync*first_stage"]
+reason = "the input FIFO's Gray pointers, its read-side-ready level and its drop toggles each cross through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*first_store*", "*second_store*"]
+reason = "input FIFO entries are read in clk only once the synchronised Gray write pointer shows them written, and are not written again until the synchronised read pointer has passed them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*mbist_start*"]
+reason = "the MBIST start level from the TAP enters clk through a two-flop synchroniser that resets high, so a level left high across a clk reset starts nothing"
+
+# scan and test
+[[inserted]]
+hold = { test_scan_en = 0, test_mode = 0 }
+ports = ["test_so*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched in placement order, with lockup latches, so the scan outputs that the RTL ties low are driven only in the layout. The scan inputs share rx_sym[7:0], which keep their function and only gain the chain heads as loads"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes between clk, rx_clk and jtag_tck or reaches a falling-edge flop"
+
+# activity for power
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
