@@ -76,7 +76,12 @@ module byte_assembler
 
   always_comb begin
     assembled = read_state.partial;
-    assembled[7 - 2 * phase -: 2] = slot.dibit;
+    case (phase)
+      2'd0: assembled[7:6] = slot.dibit;
+      2'd1: assembled[5:4] = slot.dibit;
+      2'd2: assembled[3:2] = slot.dibit;
+      default: assembled[1:0] = slot.dibit;
+    endcase
   end
 
   assign pending_next = complete & ~skipped;
