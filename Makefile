@@ -1,0 +1,33 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/granville.toml
+
+.PHONY: all model cases bench early check-floorplan ci signoff clean
+
+all: place
+
+include flow/flow.mk
+
+model:
+	$(PYTHON) -m unittest discover -s model -t .
+
+cases:
+	$(PYTHON) -m model.make_cases
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+check-floorplan: place
+	$(PYTHON) flow/scripts/check_floorplan.py $(PLACED_ODB)
+
+ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+	$(PYTHON) flow/scripts/check_floorplan.py $(PLACED_ODB)
+
+clean:
+	rm -rf build/flow build/signoff

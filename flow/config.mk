@@ -1,0 +1,95 @@
+export DESIGN_NAME = granville
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 8
+
+PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_HOME
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+export FLOW_BUILD ?= $(PROJECT_HOME)/build/flow
+
+# design sources
+# the design's file list, shared with sign-off
+ifndef VERILOG_FILES
+VERILOG_FILES := $(addprefix $(PROJECT_HOME)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_HOME)/design.json'))['files']))"))
+endif
+export VERILOG_FILES
+export SDC_FILE ?= $(PROJECT_HOME)/flow/sdc/granville.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# macros, pads and the process monitor
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+export MONITOR_VIEWS ?= $(PROJECT_HOME)/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(SRAM_HOME)/lef/$(SRAM).lef \
+  $(MONITOR_VIEWS)/process_monitor.lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(SRAM_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib \
+  $(MONITOR_VIEWS)/process_monitor.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(SRAM_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+  $(MONITOR_VIEWS)/process_monitor.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SRAM_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib \
+  $(MONITOR_VIEWS)/process_monitor.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+  $(SRAM_HOME)/gds/$(SRAM).gds
+
+# synthesis
+# Map at the slow corner, where timing is signed off. The analog pad has a model only in
+# the kit's placeholder Liberty, which goes first so that the real pad views replace
+# its other cells.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_io_dummy.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export ABC_CLOCK_PERIOD_IN_PS = 7299
+# The area script maps for delay as well, and on this kit it gives faster logic than
+# the default speed script for a few percent of area.
+export ABC_AREA = 1
+# Keep units as modules so that cells carry their unit's name for the per-unit count,
+# and flatten only the small helpers (synchronisers, clock gates).
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+# Pads in the kit's Liberty look like buffers to ABC, so keep it away from them. Only
+# sg13g2_dfrbpq_1 is left for registers, so that the scan swap is one to one.
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_dfrbp_1 sg13g2_dfrbpq_2 \
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+# Supply pads have no logical pins and carry (* keep *) in the RTL, or Yosys sweeps them.
+
+# floorplan
+# The trial core side is used until CORE_SIDE is set to "derived", which sizes the
+# core from the netlist's cell area at TARGET_UTILIZATION.
+export CORE_SIDE ?= 1930
+export TRIAL_CORE_SIDE = 1930
+export TARGET_UTILIZATION = 52
+# The placed design is held to the target within this many points, and the outline is
+# resized when it drifts further.
+export UTILIZATION_TOLERANCE = 3
+# Area that timing repair and the clock tree add to the scan netlist.
+export CELL_AREA_GROWTH = 1.18
+export KEEPOUT_FRACTION = 0.1
+export SEAL_AND_BOND = 140
+export PAD_LENGTH = 180
+export CORE_GAP = 40
+export MACRO_HALO = 10
+# Pads drive the core directly. Extra port buffers would sit in the ring gap.
+export DONT_BUFFER_PORTS = 1
+# ABC leaves about one buffer for every ten cells, which placement repair does better.
+export REMOVE_ABC_BUFFERS = 1
+# Metal1 carries the rails and the cell pins.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# scan
+export SCAN_FLOP = sg13g2_sdfrbpq_1
+export LOCKUP_LATCH = sg13g2_dllrq_1
+export SCAN_CHAINS = 8
+export SCAN_BALANCE_PCT = 2
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
