@@ -144,7 +144,7 @@ Plan review
      - low
      - Accumulate over positions 16 to 514 only, skipping blanked symbols, with the comb
        blank flag on the comb path (Path comparator).
-     - model test of the decision near the switch point, ``test=switch``
+     - model test of the decision near the switch point, ``test=margins``
    * - 15
      - A rising-edge flop that feeds a falling-edge flop of the same clock in a chain loses a
        shift stage.

@@ -27,10 +27,10 @@ def decisions(case, tag):
 
 
 class Cases(unittest.TestCase):
-    def check_stream(self, case, key="exp", first_field=0, erasures_allowed=False, missing=60):
+    def check_stream(self, case, key="exp", first_field=0, erasures_allowed=False, missing=60, tags=None):
         streams = per_channel(case.expected[key])
         self.assertEqual(sorted(streams), sorted(case.tags))
-        for tag in case.tags:
+        for tag in tags or case.tags:
             out = streams[tag]
             reference = transmitted(case, tag, first_field)
             self.assertGreater(len(out), len(reference) - missing, f"{case.name} channel {tag}")
@@ -72,6 +72,8 @@ class Cases(unittest.TestCase):
         self.check_stream(case, erasures_allowed=True)
         flagged = {byte.tag for byte in case.expected["exp"] if byte.erasure}
         self.assertEqual(flagged, {2, 5})
+        self.assertEqual(case.spi, [(0, make_cases.PATH_MODE_ADDRESS, 0xFFFF)])
+        self.assertEqual((case.status, case.blanked), (0x00FF, 28))
 
     def test_switch(self):
         case = CASES["switch"]
@@ -127,6 +129,31 @@ class Cases(unittest.TestCase):
         self.check_stream(case)
         self.check_stream(case, "exp1", first_field=1)
         self.check_stream(case, "exp2", first_field=2)
+
+    def test_margins(self):
+        case = CASES["margins"]
+        self.assertEqual([decisions(case, tag)[0] for tag in range(4)], [DIRECT, DIRECT, DIRECT, COMB])
+        for tag in (1, 2):
+            direct, comb = case.comparisons[tag][0]
+            self.assertTrue(0.8 * comb < direct < comb, f"channel {tag} sums {direct} {comb}")
+        self.check_stream(case, erasures_allowed=True, tags=range(4))
+        self.assertEqual(case.status, 0x38FF)
+
+        # noisy channels on forced paths: the comb ones decode with errors that only the model predicts
+        self.assertEqual(case.path_mode >> 8, 0x5A)
+        streams = per_channel(case.expected["exp"])
+        for tag in (4, 5):
+            wrong = sum(1 for (data, erasure, _), byte in zip(streams[tag], transmitted(case, tag))
+                        if data != byte and not erasure)
+            self.assertGreater(wrong, 20, f"channel {tag}")
+
+        # graded impulses straddle the blanker threshold
+        for tag in case.unchecked:
+            stream = case.streams[case.tags.index(tag)]
+            steps = int(np.count_nonzero(np.abs(stream.symbols) >= make_cases.STEPS[0]))
+            self.assertGreater(steps, 60)
+            self.assertTrue(0.2 * steps < case.channel_blanked[tag] < 0.8 * steps,
+                            f"channel {tag}: {case.channel_blanked[tag]} of {steps} blanked")
 
     def test_marks(self):
         for case in CASES.values():

@@ -41,6 +41,10 @@ class Impairments:
     impulses: tuple = ()
     silent_segments: tuple = ()
     drift: float = 2e-5
+    sync_interference: float = 0.0
+    sync_noise: float = 0.0
+    steps: tuple = ()
+    step_spacing: int = 48
 
 
 @dataclass
@@ -220,6 +224,29 @@ def impair(ideal, field_starts, impairments, rng):
     for field_index, segment in impairments.silent_segments:
         start = segment_index(field_starts, field_index, segment)
         symbols[start:start + SEGMENT_LENGTH] = 0
+
+    # interference and noise over PN511 alone, where only the path comparator looks
+    if impairments.sync_interference or impairments.sync_noise:
+        tones = np.zeros(count)
+        for twelfths, weight in NTSC_TONES:
+            tones += weight * np.cos(2 * np.pi * twelfths * n / 12.0 + rng.uniform(0, 2 * np.pi))
+        extra = impairments.sync_interference * tones
+        extra += impairments.sync_noise * np.clip(rng.standard_normal(count), -3, 3)
+        for start in field_starts:
+            window = slice(start + 4, start + 4 + len(PN511))
+            symbols[window] = np.clip(np.rint(symbols[window] + extra[window]), -512, 511)
+
+    # single impulses of graded size on outer-level data symbols, at least step_spacing apart,
+    # keeping the symbol's sign so that an impulse left unblanked still points at its level
+    if impairments.steps:
+        outer = np.nonzero((np.abs(ideal) == 112) & (n >= field_starts[0] + SEGMENT_LENGTH))[0]
+        last = -impairments.step_spacing
+        k = 0
+        for index in outer:
+            if index - last >= impairments.step_spacing:
+                symbols[index] = np.sign(ideal[index]) * impairments.steps[k % len(impairments.steps)]
+                last = index
+                k += 1
     return symbols
 
 

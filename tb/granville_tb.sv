@@ -146,7 +146,7 @@ module granville_tb;
       "registers": run_registers();
       "workload": run_workload();
       "impulses": run_impulses();
-      "direct", "switch", "backtoback", "silent": run_stream();
+      "direct", "switch", "backtoback", "silent", "margins": run_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

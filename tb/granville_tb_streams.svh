@@ -25,6 +25,11 @@
   int          transmitted_count [8];
   int          spi_count = 0;
 
+  // STATUS and BLANKED at the end of the case, when the model gives them
+  bit          status_known = 1'b0;
+  logic [15:0] expected_status;
+  logic [15:0] expected_blanked;
+
   // transport bytes sent over silent segments, or decided before the trellis has left the
   // state that the silence put it in (D turns of every encoder, 48 bytes), are not held to
   // the transmitted data
@@ -125,6 +130,18 @@
     if (file_exists(path)) begin
       $readmemh(path, spi_words);
       spi_count = int'(spi_words[0][31:0]);
+    end
+
+    path = {base, ".status.hex"};
+    if (file_exists(path)) begin
+      $readmemh(path, byte_words);
+      if (byte_words[0] != 32'd2) begin
+        fail($sformatf("%s holds %0d lines", path, byte_words[0]));
+        finish_run();
+      end
+      expected_status = byte_words[1][15:0];
+      expected_blanked = byte_words[2][15:0];
+      status_known = 1'b1;
     end
 
     $display("case %s: %0d words, %0d fields, %0d expected streams, %0d SPI writes",

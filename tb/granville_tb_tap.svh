@@ -46,6 +46,16 @@
     rx_field_sync, rx_seg_sync, rx_valid, rx_tag, rx_sym, rx_clk
   };
 
+  // under EXTEST the output pins follow the update stage, which loads in Update-DR alone
+  bit extest_watch = 1'b0;
+
+  always @(boundary_pins[BOUNDARY_LENGTH-1:22]) begin
+    if (extest_watch && tap_state != UPDATE_DR) begin
+      fail($sformatf("EXTEST output pins changed to %04h in %s", boundary_pins[BOUNDARY_LENGTH-1:22],
+                     tap_state.name()));
+    end
+  end
+
   // clk cycle count at the last Capture-DR rising edge and Update-DR falling edge
   longint capture_dr_cycles = 0;
   longint update_dr_cycles = 0;
@@ -232,10 +242,18 @@
     tap_dr(1, {63'h0, level}, value);
   endtask
 
+  // every read holds to the bit definitions: pass only with done and no fail flag, and once
+  // done reads 1, pass and the fail flags are final
   task automatic mbist_status(output logic [15:0] status);
     logic [63:0] value;
     tap_dr(16, 64'h0, value);
     status = value[15:0];
+    if (status[3] && (!status[0] || status[15:5] != '0)) begin
+      fail($sformatf("MBIST_STATUS %04h shows pass without done, or with a fail flag", status));
+    end
+    if (status[0] && status[3] == (status[15:5] != '0)) begin
+      fail($sformatf("MBIST_STATUS %04h shows done with pass not matching the fail flags", status));
+    end
   endtask
 
   function automatic string status_text(logic [15:0] status);

@@ -21,8 +21,11 @@
     end
   endtask
 
-  task automatic expect_locked();
+  // lock and path of every channel, and the blanked symbol count, against the model's at the
+  // end of the case
+  task automatic expect_status();
     logic [15:0] status;
+    logic [15:0] blanked;
     logic [7:0]  used;
     for (int c = 0; c < 8; c++) begin
       used[c] = channel_used[c];
@@ -31,6 +34,15 @@
     $display("STATUS %04h: locked %08b, comb path %08b", status, status[7:0], status[15:8]);
     if (status[7:0] != used) begin
       fail($sformatf("STATUS locked %08b, expected %08b", status[7:0], used));
+    end
+    if (status_known && status != expected_status) begin
+      fail($sformatf("STATUS %04h, model %04h (comb path %08b, expected %08b)", status, expected_status,
+                     status[15:8], expected_status[15:8]));
+    end
+    spi_read(REG_BLANKED, blanked);
+    $display("BLANKED %0d", blanked);
+    if (status_known && blanked != expected_blanked) begin
+      fail($sformatf("BLANKED %0d, model %0d", blanked, expected_blanked));
     end
   endtask
 
@@ -86,8 +98,11 @@
   endfunction
 
   // MBIST through the TAP
+  localparam longint MBIST_CYCLES = 2 * 10 * 256 + 180;
+
   task automatic mbist_run(output logic [15:0] status, output longint cycles);
     longint      started;
+    longint      busy_cycles;
     logic [15:0] again;
     int          polls;
     bit          idle;
@@ -96,6 +111,7 @@
     tap_instruction(IR_MBIST_STATUS);
     polls = 0;
     idle = 1'b0;
+    busy_cycles = 0;
     do begin
       mbist_status(status);
       polls++;
@@ -104,6 +120,9 @@
       end
       if (!status[0] && !status[1] && polls >= 2) begin
         idle = 1'b1;
+      end
+      if (!status[0]) begin
+        busy_cycles = capture_dr_cycles - started;
       end
     end while (!status[0] && polls < 100);
     if (idle) begin
@@ -117,6 +136,13 @@
     // sees done: an upper bound, by both synchronisers and up to one poll
     cycles = capture_dr_cycles - started;
     $display("%s: MBIST done after at most %0d clk cycles, status %s", now_ns(), cycles, status_text(status));
+
+    // 2 x 10 x 256 operations, with 180 cycles for set-up and the two synchronisers: a read
+    // that still finds the run going later than that means extra operations
+    if (busy_cycles > MBIST_CYCLES) begin
+      fail($sformatf("MBIST still running %0d clk cycles after its start, expected %0d at most", busy_cycles,
+                     MBIST_CYCLES));
+    end
 
     // done must not rise before the fail flags are final
     mbist_status(again);
@@ -238,7 +264,7 @@
     traffic_go = 1'b1;
     drain();
     expect_no_drops();
-    expect_locked();
+    expect_status();
   endtask
 
   // throughput at the output bus, in symbols per microsecond
@@ -313,11 +339,19 @@
   // an SPI write that starts in the reset and must be ignored
   task automatic rst_n_pulse();
     logic [15:0] status;
-    rst_n = 1'b0;
-    streams_cut($realtime + 0.1);
     tap_instruction(IR_MBIST_STATUS);
     mbist_status(status);
-    mbist_status(status);
+    if (status != 16'h0009) begin
+      fail($sformatf("MBIST_STATUS before rst_n %s, expected the earlier run's done and pass", status_text(status)));
+    end
+
+    // the first reads cross the synchronisers while done and pass fall, and never show pass
+    // without done
+    rst_n = 1'b0;
+    streams_cut($realtime + 0.1);
+    repeat (3) begin
+      mbist_status(status);
+    end
     if (status != 16'h0010) begin
       fail($sformatf("MBIST_STATUS in rst_n %s, expected clk reset alone", status_text(status)));
     end
@@ -373,7 +407,7 @@
 
     drain();
     expect_no_drops();
-    expect_locked();
+    expect_status();
   endtask
 
   task automatic run_mbist();
@@ -413,7 +447,23 @@
 
     drain();
     expect_no_drops();
-    expect_locked();
+    expect_status();
+  endtask
+
+  // output pins under EXTEST, which hold their update stage through later TCK cycles
+  task automatic expect_extest_pins(logic [BOUNDARY_LENGTH-1:0] want, string when);
+    logic [BOUNDARY_LENGTH-1:0] wrong;
+    for (int idle = 0; idle < 3; idle++) begin
+      if (idle > 0) begin
+        tap_idle();
+      end
+      #1;
+      wrong = (boundary_pins ^ want) & {16'hFFFF, 22'h0};
+      if (wrong != '0) begin
+        fail($sformatf("EXTEST %s, %0d TCK cycles in Run-Test/Idle: pins %010h, bits %010h differ", when, idle,
+                       boundary_pins, wrong));
+      end
+    end
   endtask
 
   task automatic run_tap();
@@ -467,11 +517,8 @@
     monitor_on = 1'b0;
     outputs_checked(1'b0);
     tap_instruction(IR_EXTEST);
-    #1;
-    wrong = (boundary_pins ^ preload) & {16'hFFFF, 22'h0};
-    if (wrong != '0) begin
-      fail($sformatf("EXTEST after PRELOAD: pins %010h, bits %010h differ", boundary_pins, wrong));
-    end
+    extest_watch = 1'b1;
+    expect_extest_pins(preload, "after PRELOAD");
     drive_word(16'h295A);
     update = ~preload;
     tap_dr(BOUNDARY_LENGTH, 64'(update), value);
@@ -479,13 +526,10 @@
     if (wrong != '0) begin
       fail($sformatf("EXTEST captured inputs %06h, pins %06h", value[21:0], capture_pins[21:0]));
     end
-    #1;
-    wrong = (boundary_pins ^ update) & {16'hFFFF, 22'h0};
-    if (wrong != '0) begin
-      fail($sformatf("EXTEST update: pins %010h, bits %010h differ", boundary_pins, wrong));
-    end
+    expect_extest_pins(update, "after an update");
 
     // back to the core
+    extest_watch = 1'b0;
     tap_instruction(IR_IDCODE);
     repeat (8) @(posedge clk);
     if (tx_valid || spi_miso) begin
@@ -519,7 +563,7 @@
 
     drain();
     expect_no_drops();
-    expect_locked();
+    expect_status();
   endtask
 
   // registers, and the drop counter with the input FIFO filled while clk is stopped
@@ -547,7 +591,8 @@
   endtask
 
   // MBIST with a fault from the SRAM model (+sram_fault), +fail_flag naming the
-  // MBIST_STATUS bit of its macro
+  // MBIST_STATUS bit of its macro. A run reads every word 10 times, so a fault after 19 good
+  // reads leaves the first run clean and fails the last compare of the second
   task automatic run_mbist_fault();
     logic [15:0] status;
     longint      cycles;
@@ -559,6 +604,23 @@
     end
     power_up();
     tap_idle();
+
+    // clean run, then rst_n, which must clear done and pass
+    soft_reset_set();
+    mbist_pass();
+    mbist_level(1'b0);
+    tap_instruction(IR_MBIST_STATUS);
+    rst_n = 1'b0;
+    repeat (3) begin
+      mbist_status(status);
+    end
+    if (status != 16'h0010) begin
+      fail($sformatf("MBIST_STATUS in rst_n after a clean run %s, expected clk reset alone", status_text(status)));
+    end
+    rst_n = 1'b1;
+    outputs_checked(1'b1);
+
+    // the faulty run
     soft_reset_set();
     mbist_run(status, cycles);
     if (status[3:0] != 4'b0001 || status[15:5] != (11'd1 << (flag - 5))) begin
