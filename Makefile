@@ -24,7 +24,7 @@ check-floorplan: place
 	$(PYTHON) flow/scripts/check_floorplan.py $(PLACED_ODB)
 
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 	$(PYTHON) flow/scripts/check_floorplan.py $(PLACED_ODB)
