@@ -7,6 +7,7 @@ CONFIG := signoff/granville.toml
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 model:
 	$(PYTHON) -m unittest discover -s model -t .
@@ -21,13 +22,13 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 check-floorplan: place
-	$(PYTHON) flow/scripts/check_floorplan.py $(PLACED_ODB)
+	$(PYTHON) flow/scripts/check_floorplan.py --placed $(PLACED_ODB)
 
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
-	$(PYTHON) flow/scripts/check_floorplan.py $(PLACED_ODB)
+	$(PYTHON) flow/scripts/check_floorplan.py --placed $(PLACED_ODB)
 
 clean:
 	rm -rf build/flow build/signoff

@@ -81,7 +81,7 @@
       "+test=mbist",
       "+test=tap",
       "+test=registers",
-      "+test=mbist_fault +sram_fault=u_survivor_mem.g_macro[5]:0:0:1:19 +fail_flag=13",
+      "+test=mbist_fault +sram_fault=g_macro[5].u_sram:0:0:1:19 +fail_flag=13",
       "+test=margins"
     ],
     "timescale": "1ns/1ps"

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-# usage: check_floorplan.py PLACED.odb [SCAN_CHAINS.txt], with the flow's settings in the environment
+# usage: check_floorplan.py [--placed] DATABASE.odb [SCAN_CHAINS.txt], with the flow's settings in the
+# environment
+import argparse
 import math
 import os
 import re
@@ -13,6 +15,12 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-no_init", "-no_splash", "-python", "-exit", __file__, *sys.argv[1:]])
 
 SRAM_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+PAD_POSITIONS = 20
+PAD_WIDTH = 80.0
+HOLD_SHARE_PCT = 8.0
+# hold repair names its buffers holdN
+HOLD_BUFFER = re.compile(r"hold\d+")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_\d+)")
 CHANNEL_WIDTH = 100.0
 SPINE_WIDTH = 140.0
 POSITION_TOLERANCE = 4.0
@@ -24,12 +32,25 @@ SUPPLY_MASTERS = {
 }
 
 failures = []
+left_out = []
 
 
 def report(check, passed, detail):
     print(f"{'pass' if passed else 'FAIL'}  {check:<22} {detail}")
     if not passed:
         failures.append(check)
+
+
+# A check that needs routing fails on an unrouted database, unless --placed names it as left out.
+def needs_routing(check):
+    if routed:
+        return True
+    if placed_mode:
+        print(f"skip  {check:<22} not routed yet")
+        left_out.append(check)
+    else:
+        report(check, False, "not routed yet")
+    return False
 
 
 def setting(name):
@@ -95,11 +116,25 @@ def read_macro_rows(path):
     return [float(value) for value in columns.groups()], rows
 
 
-if len(sys.argv) not in (2, 3):
-    print("usage: check_floorplan.py PLACED.odb [SCAN_CHAINS.txt]")
-    sys.exit(2)
-odb_path = sys.argv[1]
-chain_path = sys.argv[2] if len(sys.argv) == 3 else os.path.join(os.path.dirname(odb_path), "scan_chains.txt")
+def read_reserved(path):
+    text = open(path).read()
+    table = re.search(r"^Pin sides\n~+\n\n\.\. list-table::\n(.*?)\n\n(?=\S)", text, re.M | re.S).group(1)
+    reserved = {}
+    for row in re.split(r"^ *\* - ", table, flags=re.M)[1:]:
+        items = re.split(r"^ *- ", row, flags=re.M)
+        if items[-1].strip().isdigit():
+            reserved[items[0].strip()] = int(items[-1])
+    return reserved
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--placed", action="store_true", help="placed database: leave out what needs routing")
+parser.add_argument("database")
+parser.add_argument("chains", nargs="?")
+arguments = parser.parse_args()
+placed_mode = arguments.placed
+odb_path = arguments.database
+chain_path = arguments.chains or os.path.join(os.path.dirname(odb_path), "scan_chains.txt")
 for path in (odb_path, chain_path):
     if not os.path.isfile(path):
         report("inputs", False, f"{path} is missing")
@@ -113,6 +148,9 @@ dbu = block.getDbUnitsPerMicron()
 core = box_of(block.getCoreArea())
 die = box_of(block.getDieArea())
 insts = list(block.getInsts())
+signal_nets = [net for net in block.getNets() if not net.isSpecial()]
+routed = any(net.getWire() for net in signal_nets)
+print(f"{odb_path}: {'routed' if routed else 'not routed'}, {len(insts)} instances")
 
 
 # utilization
@@ -154,29 +192,54 @@ obstructed = {obstruction.getBBox().getTechLayer().getName() for obstruction in 
               if covers(box_of(obstruction.getBBox()), keepout)}
 report("keepout_obstruction", set(low_layers) <= obstructed,
        f"routing obstructions on {', '.join(sorted(obstructed))}")
-low_shapes = []
+
+
+# a via counts on its bottom layer, so TopVia1 (Metal5 to TopMetal1) is below TopMetal1
+def layer_of(shape):
+    if shape.isVia():
+        via = shape.getTechVia() or (shape.getBlockVia() if hasattr(shape, "getBlockVia") else shape.getVia())
+        return via.getBottomLayer()
+    return shape.getTechLayer()
+
+
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            yield shape.shape
+            shape = odb.dbWirePathShape()
+
+
+def below_top_metal(shape):
+    layer = layer_of(shape)
+    return layer is not None and 0 < layer.getRoutingLevel() < top_level and overlap(box_of(shape), keepout)
+
+
+low_supply = []
 for net in block.getNets():
     for swire in net.getSWires():
         for shape in swire.getWires():
-            if shape.isVia():
-                via = shape.getBlockVia() or shape.getTechVia()
-                layer = via.getBottomLayer()
-            else:
-                layer = shape.getTechLayer()
-            if 0 < layer.getRoutingLevel() < top_level and overlap(box_of(shape), keepout):
-                low_shapes.append(f"{net.getName()} {layer.getName()}")
-    wire = net.getWire()
-    if wire:
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not shapes.next(shape):
-                break
-            layer = shape.getTechLayer()
-            if layer and 0 < layer.getRoutingLevel() < top_level and overlap(box_of(shape), keepout):
-                low_shapes.append(f"{net.getName()} {layer.getName()}")
-report("keepout_wires", not low_shapes, f"{len(low_shapes)} wires below TopMetal1 {low_shapes[:3]}")
+            if below_top_metal(shape):
+                low_supply.append(f"{net.getName()} {layer_of(shape).getName()}")
+report("keepout_supply", not low_supply, f"{len(low_supply)} supply wires or vias below TopMetal1 {low_supply[:3]}")
+
+# signal wiring, in one pass for the keep-out and the top layer
+limits = tomllib.load(open(os.path.join(project, "signoff", "granville.limits.toml"), "rb"))
+top_layer = limits["routing"]["top_layer"]
+top_routing_level = tech.findLayer(top_layer).getRoutingLevel()
+low_signal, high_wires = [], set()
+for net in signal_nets if routed else []:
+    for shape in wire_shapes(net.getWire()) if net.getWire() else []:
+        if below_top_metal(shape):
+            low_signal.append(f"{net.getName()} {layer_of(shape).getName()}")
+        layer = (shape.getTechVia() or shape.getVia()).getTopLayer() if shape.isVia() else shape.getTechLayer()
+        if layer and layer.getRoutingLevel() > top_routing_level:
+            high_wires.add(net.getName())
+if needs_routing("keepout_signal"):
+    report("keepout_signal", not low_signal, f"{len(low_signal)} signal wires or vias below TopMetal1 {low_signal[:3]}")
 
 # pin sides
 pads = [inst for inst in insts if inst.getMaster().getName().startswith("sg13g2_IOPad")]
@@ -241,6 +304,74 @@ report("pad_order", order_ok and [len(by_side[side]) for side in ("west", "north
        f"{len(by_side['south'])}, north ends {north[:2]} {north[-2:]}, south middle clk {south.index('clk')}"
        f" rst_n {south.index('rst_n')} of {len(south)}")
 
+# pad positions, I/O filler and bond pads
+ring_start = round((float(setting("SEAL_AND_BOND")) + float(setting("PAD_LENGTH"))) * dbu)
+reserved_plan = read_reserved(os.path.join(project, "doc", "plan.rst"))
+fillers = [inst for inst in insts if inst.getMaster().getName().startswith("sg13g2_Filler")]
+bond_pads = {inst.getName(): inst for inst in insts if inst.getMaster().getName().startswith("bondpad")}
+
+
+def extent(inst, side):
+    x1, y1, x2, y2 = box_of(inst.getBBox())
+    return (x1, x2) if side in ("north", "south") else (y1, y2)
+
+
+positions, ring_faults, bond_faults = {}, [], []
+for side in ("west", "north", "east", "south"):
+    horizontal = side in ("north", "south")
+    low = (die[0] if horizontal else die[1]) + ring_start
+    high = (die[2] if horizontal else die[3]) - ring_start
+    pieces = sorted([(*extent(inst, side), "pad", inst) for inst in by_side[side]]
+                    + [(*extent(inst, side), "filler", inst) for inst in fillers if side_of(inst) == side],
+                    key=lambda piece: piece[:2])
+    cursor, previous, stretch, stretches = low, None, 0, []
+    for start, end, kind, inst in pieces:
+        if start != cursor:
+            ring_faults.append(f"{side} {'gap' if start > cursor else 'overlap'} at {microns(cursor):.2f}")
+        if (kind == "pad" and previous is not None and previous[0] == "pad" and start == previous[1]
+                and {inst.getMaster().getName(), previous[2].getMaster().getName()} & set(SUPPLY_MASTERS)):
+            ring_faults.append(f"{previous[2].getName()} abuts {inst.getName()}")
+        if kind == "filler":
+            stretch += end - start
+        else:
+            stretches.append(stretch)
+            stretch = 0
+        cursor = max(cursor, end)
+        previous = (kind, end, inst)
+    stretches.append(stretch)
+    if cursor != high:
+        ring_faults.append(f"{side} ends at {microns(cursor):.2f}, not {microns(high):.2f}")
+
+    # the positions left over are reserved, and each needs a stretch of filler as wide as a pad
+    reserved = PAD_POSITIONS - len(by_side[side])
+    room = sum(int(microns(length) // PAD_WIDTH) for length in stretches)
+    positions[side] = (len(by_side[side]), reserved, room)
+    if reserved != reserved_plan.get(side) or room < reserved:
+        ring_faults.append(f"{side}: {reserved} reserved positions, {reserved_plan.get(side)} planned,"
+                           f" filler room for {room}")
+
+    for inst in by_side[side]:
+        bond = bond_pads.pop(f"IO_BOND_{inst.getName()}", None)
+        if bond is None:
+            bond_faults.append(f"{inst.getName()} has none")
+            continue
+        start, end = extent(inst, side)
+        centre = sum(extent(bond, side)) / 2
+        outside = {"west": bond.getBBox().xMax() <= inst.getBBox().xMin(),
+                   "east": bond.getBBox().xMin() >= inst.getBBox().xMax(),
+                   "south": bond.getBBox().yMax() <= inst.getBBox().yMin(),
+                   "north": bond.getBBox().yMin() >= inst.getBBox().yMax()}[side]
+        if not start <= centre <= end or not outside:
+            bond_faults.append(f"{bond.getName()} off its pad")
+bond_faults += [f"{name} on no pad" for name in bond_pads]
+report("pad_positions", sum(pads + reserved for pads, reserved, room in positions.values()) == 4 * PAD_POSITIONS
+       and not [fault for fault in ring_faults if "reserved" in fault],
+       " ".join(f"{side} {pads}+{reserved}" for side, (pads, reserved, room) in positions.items())
+       + f" pads and reserved positions {[fault for fault in ring_faults if 'reserved' in fault][:2]}")
+ring_faults = [fault for fault in ring_faults if "reserved" not in fault]
+report("io_filler", not ring_faults, f"{len(fillers)} I/O fillers close the ring between pads {ring_faults[:3]}")
+report("bond_pads", not bond_faults, f"one bond pad outside each of {len(pads)} pads, none elsewhere {bond_faults[:3]}")
+
 # macros
 (west_x1, west_x2, east_x1, east_x2), rows = read_macro_rows(os.path.join(project, "doc", "plan.rst"))
 scale = microns(core[2] - core[0]) / float(setting("TRIAL_CORE_SIDE"))
@@ -304,7 +435,7 @@ def trace_clock(net):
         if master.startswith("sg13g2_inv_"):
             inverted = not inverted
             net = inst.findITerm("A").getNet()
-        elif master.startswith("sg13g2_buf_"):
+        elif BUFFER.fullmatch(master):
             net = inst.findITerm("A").getNet()
         elif "lgcp" in master:
             net = inst.findITerm("CLK").getNet()
@@ -320,7 +451,7 @@ def loads_through_buffers(net):
             if iterm.isOutputSignal():
                 continue
             inst = iterm.getInst()
-            if inst.getMaster().getName().startswith("sg13g2_buf_"):
+            if BUFFER.fullmatch(inst.getMaster().getName()):
                 output = inst.findITerm("X").getNet()
                 if output:
                     pending.append(output)
@@ -331,7 +462,7 @@ def loads_through_buffers(net):
 
 def source_through_buffers(net):
     driver = driver_of(net)
-    while driver and driver.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+    while driver and BUFFER.fullmatch(driver.getInst().getMaster().getName()):
         driver = driver_of(driver.getInst().findITerm("A").getNet())
     return driver
 
@@ -421,34 +552,43 @@ for index, chain in enumerate(chains):
         previous, latches = element, []
 report("lockups", not crossing_faults, f"{latch_count} lockup latches {crossing_faults[:3]}")
 
+# the description names every element with its clock and edge, as the netlist's clock pins show them
 listed = {}
 for line in open(chain_path):
     fields = line.split()
     if fields and not line.startswith("#"):
-        listed.setdefault(int(fields[0]), []).append(fields[3])
-described = all(listed.get(index) == [element[1] for element in chain] for index, chain in enumerate(chains))
-report("chain_description", described, f"{os.path.basename(chain_path)} matches the stitched netlist")
+        listed.setdefault(int(fields[0]), []).append(tuple(fields[3:6]))
+differences = []
+for index, chain in enumerate(chains):
+    traced = [(name, domain, "latch" if kind == "latch" else "fall" if inverted else "rise")
+              for kind, name, domain, inverted in chain]
+    described = listed.get(index, [])
+    for position, (listed_element, traced_element) in enumerate(zip(described, traced)):
+        if listed_element != traced_element:
+            differences.append(f"chain {index} element {position}: {' '.join(listed_element)} against"
+                               f" {' '.join(traced_element)}")
+            break
+    if len(described) != len(traced):
+        differences.append(f"chain {index}: {len(described)} elements described, {len(traced)} stitched")
+report("chain_description", not differences and sorted(listed) == list(range(chain_count)),
+       f"{os.path.basename(chain_path)} against the stitched netlist {differences[:2]}")
 
 # routing layers
-limits = tomllib.load(open(os.path.join(project, "signoff", "granville.limits.toml"), "rb"))
-top_layer = limits["routing"]["top_layer"]
-high_wires = []
-top_routing_level = tech.findLayer(top_layer).getRoutingLevel()
-for net in block.getNets():
-    wire = net.getWire()
-    if wire and not net.isSpecial():
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not shapes.next(shape):
-                break
-            layer = shape.getTechLayer()
-            if layer and layer.getRoutingLevel() > top_routing_level:
-                high_wires.append(net.getName())
 report("routing_layers", setting("MAX_ROUTING_LAYER") == top_layer and not high_wires,
        f"MAX_ROUTING_LAYER {setting('MAX_ROUTING_LAYER')} against top_layer {top_layer},"
        f" {len(high_wires)} signal wires above it")
 
+# hold buffers, by the standard-cell area of the utilization
+if needs_routing("hold_buffers"):
+    hold_buffers = [inst for inst in cells if HOLD_BUFFER.fullmatch(inst.getName())]
+    hold_area = sum(area(inst) for inst in hold_buffers)
+    masters = sorted({inst.getMaster().getName() for inst in hold_buffers})
+    share = 100 * hold_area / cell_area
+    report("hold_buffers", share < HOLD_SHARE_PCT,
+           f"{share:.2f}% of cell area ({len(hold_buffers)} cells, {hold_area:.0f} um2, {', '.join(masters) or 'none'},"
+           f" limit {HOLD_SHARE_PCT:.0f}%)")
+
+if left_out:
+    print(f"left out on the placed database: {', '.join(left_out)}")
 print(f"{len(failures)} checks failed" if failures else "all floorplan and scan checks pass")
 sys.exit(1 if failures else 0)
