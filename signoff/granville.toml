@@ -135,7 +135,7 @@ reason = "the SPI pins are outside inputs, oversampled in clk through two-flop s
 scheme = "synchroniser"
 from = ["*u_input_fifo*"]
 to = ["*u_write_sync*first_stage", "*u_read_sync*first_stage", "*u_ready_sync*first_stage", "*drop_sync*first_stage"]
-reason = "the input FIFO's Gray pointers, its read-side-ready level and its drop toggles each cross through a two-flop synchroniser"
+reason = "the input FIFO's Gray pointers, its read-side-ready level and its two Gray-coded drop counters cross bit by bit through two-flop synchronisers"
 
 [[crossing]]
 scheme = "qualified"
@@ -150,14 +150,13 @@ reason = "the MBIST start level from the TAP enters clk through a two-flop synch
 # scan and test
 [[inserted]]
 hold = { test_scan_en = 0, test_mode = 0 }
-ports = ["test_so*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched in placement order, with lockup latches, so the scan outputs that the RTL ties low are driven only in the layout. The scan inputs share rx_sym[7:0], which keep their function and only gain the chain heads as loads"
+reason = "scan flops are swapped in after the floorplan and stitched in placement order, with lockup latches. test_so[7:0], which the RTL ties low, are driven from the chain tails through AND gates with test_mode (scan_out_0 to scan_out_7), so they stay low while test_mode is 0 and are compared as outputs. The scan inputs share rx_sym[7:0], which keep their function and only gain the chain heads as loads"
 
 [[allow]]
 what = "latch"
-names = ["*lockup*"]
-reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes between clk, rx_clk and jtag_tck or reaches a falling-edge flop"
+names = ["scan_lockup_0", "scan_lockup_1", "scan_lockup_2", "scan_lockup_3", "scan_lockup_4"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where a chain passes from jtag_tck to rx_clk or from rx_clk to clk, and where a rising-edge flop feeds a falling-edge flop of the same clock"
 
 # activity for power
 [power]

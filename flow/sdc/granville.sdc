@@ -6,14 +6,15 @@ if {![info exists sdc_mode]} {
 # periods
 # Scan runs every domain at 25 MHz from its own pad, and the tester drives inputs from 10% to
 # 40% of that cycle and strobes outputs at 75% of it.
+set shift_period 40.0
 if {$sdc_mode in {func bist}} {
   set clk_period 7.299
   set rx_clk_period 20.0
   set jtag_tck_period 50.0
 } else {
-  set clk_period 40.0
-  set rx_clk_period 40.0
-  set jtag_tck_period 40.0
+  set clk_period $shift_period
+  set rx_clk_period $shift_period
+  set jtag_tck_period $shift_period
 }
 set test_cycle [expr {$sdc_mode in {shift capture}}]
 
@@ -56,6 +57,8 @@ set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports test_scan_en]
 # input bus
 set rx_inputs [get_ports {rx_sym* rx_tag* rx_valid rx_seg_sync rx_field_sync}]
 if {$test_cycle} {
+  # rx_sym[7:0] also carry the scan inputs to chain heads in clk and jtag_tck, which these
+  # delays time as well, because the three clocks are in phase in both test modes.
   set_input_delay -clock rx_clk -max [expr {0.4 * $rx_clk_period}] $rx_inputs
   set_input_delay -clock rx_clk -min [expr {0.1 * $rx_clk_period}] $rx_inputs
 } else {
@@ -107,16 +110,25 @@ set asynchronous_inputs [get_ports {spi_sclk spi_cs_n spi_mosi rst_n jtag_trst_n
 set_max_delay $clk_period -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
+# The boundary register also samples the clk and rx_clk pins, as data and asynchronously to TCK,
+# so these paths are bounded in the same way in every mode. They start at the pin, and the pad
+# and the wire to the boundary cell are the whole of them.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {clk rx_clk}] -to [get_clocks jtag_tck]
+set_false_path -hold -from [get_ports {clk rx_clk}] -to [get_clocks jtag_tck]
+
 # The SPI master samples MISO with its own clock. MISO changes at least three clk cycles after
 # the falling SCLK edge and is read 45 ns after that edge, so two clk periods are left for it.
 set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -to [get_ports spi_miso]
 set_false_path -hold -to [get_ports spi_miso]
 
 # scan
-if {$sdc_mode eq "shift"} {
+# Every chain ends on a clk register, which the tester strobes in each shift and capture cycle.
+if {$test_cycle} {
   set_output_delay -clock clk -max [expr {0.25 * $clk_period}] [get_ports test_so*]
   set_output_delay -clock clk -min 0.0 [get_ports test_so*]
+}
 
+if {$sdc_mode eq "shift"} {
   # While test_scan_en selects the scan input, the functional D pins are not captured, so
   # hold from one flop to another's D pin is dropped in shift. The crossings between the
   # three domains would otherwise take hold buffers that only this mode asks for. Paths from
@@ -126,11 +138,21 @@ if {$sdc_mode eq "shift"} {
   if {[llength $functional_pins]} {
     set_false_path -hold -from [all_registers -edge_triggered] -to $functional_pins
   }
-} elseif {$sdc_mode eq "capture"} {
-  # Capture pulses one domain at a time and the chains end in any of the three, so the scan
-  # outputs are bounded like a crossing. They are read only once shifting resumes.
-  set_max_delay $clk_period -ignore_clock_latency -to [get_ports test_so*]
-  set_false_path -hold -to [get_ports test_so*]
+} elseif {$sdc_mode in {func bist}} {
+  # The setup and hold arcs of the scan flop's SCD pin do not depend on SCE, so case analysis
+  # on test_scan_en leaves the chain heads and every hop along a chain timed, across domains
+  # too. Neither mode shifts, so setup on paths to the SCD pins and to the lockup latches is
+  # replaced by a bound of one shift cycle, and shift times it in full. Hold is kept, because
+  # within one clock it is the same check as in shift and the flow repairs it from these
+  # constraints. Between clocks the crossings below drop it.
+  set scan_pins [concat \
+    [get_pins -quiet -filter "lib_pin_name == SCD" \
+      -of_objects [get_cells -quiet -filter "ref_name == sg13g2_sdfrbpq_1"]] \
+    [get_pins -quiet -filter "lib_pin_name == D" \
+      -of_objects [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1"]]]
+  if {[llength $scan_pins]} {
+    set_max_delay $shift_period -ignore_clock_latency -to $scan_pins
+  }
 }
 
 # crossings
@@ -143,8 +165,8 @@ if {$sdc_mode eq "shift"} {
 if {$sdc_mode ne "shift"} {
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks {rx_clk jtag_tck}] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks {rx_clk jtag_tck}] -to [get_clocks clk]
-  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rx_clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks {clk jtag_tck}] -to [get_clocks rx_clk]
+  set_false_path -hold -from [get_clocks {clk jtag_tck}] -to [get_clocks rx_clk]
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks {clk rx_clk}] -to [get_clocks jtag_tck]
   set_false_path -hold -from [get_clocks {clk rx_clk}] -to [get_clocks jtag_tck]
 }
