@@ -23,14 +23,14 @@ in `signoff/pending` with their figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `signoff --only bench`, `test=workload` |
-| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.341 ns on `clk`, placed, ideal clocks | `runs/place_bringup.rst` |
+| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.009 ns on `clk` in func and bist, placed, ideal clocks, 5% derates | `runs/constraints_placed.rst` |
 | MBIST | March C-, under 20,000 cycles | 5,272 cycles measured at the TAP, RTL | `test=mbist` |
 | logic cells | about 31,000 | 30,583 | `runs/synth_first.rst` |
 | utilization | 52% (cells and SRAMs over core less keep-out) | 51.6% placed (command's `utilisation_pct` 56.4%) | `runs/place_bringup.rst` |
 | scan chains | eight, lengths within 2% | eight of 761 to 762 flops, five lockup latches | `runs/place_bringup.rst` |
 | hold buffers | under 8% of cell area | not measured yet | |
 | static IR drop | 1.6% per rail at the workload's power | not measured yet | |
-| JTAG TDO | 40% of TCK | about -0.9 ns, placed (listed miss) | `runs/place_bringup.rst` |
+| JTAG TDO | 40% of TCK | -0.95 ns placed, -4.0 ns after a trial clock tree (listed miss) | `runs/constraints_placed.rst` |
 | testbench | self-checking, against the model | 12 runs pass; mutants 27 of 30 and 16 of 20; lines 99.3%, branches 95.7% | `signoff --only bench,coverage,mutants` |
 
 ## Tools
