@@ -438,6 +438,9 @@ domain, sits wherever a chain passes between ``clk``, ``rx_clk`` and ``jtag_tck`
 domain crossing the segment starts with a rising-edge flop. Falling-edge flops sit behind a
 lockup latch on their own clock, so a rising-edge flop never feeds a falling-edge flop directly.
 Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``test_scan_en``.
+In ``test_mode`` the SRAM wrappers hold every macro enable and BIST_EN low, so shift and
+capture never access a macro, whose datasheet forbids an access next to a BIST_EN change. The
+macros are tested by MBIST alone.
 
 Capture pulses one domain at a time. Three separate tester clocks cannot be relied on to align
 within the 50 ps hold uncertainty, so a pattern that pulses two domains could capture a value

@@ -3,6 +3,7 @@ module context_mem
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [95:0] read_data,
@@ -37,6 +38,7 @@ module context_mem
       .read_enable   (read_enable),
       .read_address  ({1'b0, read_address}),
       .read_data     (macro_data[k]),
+      .test_mode     (test_mode),
       .bist          (bist),
       .bist_fail     (bist_fail[k])
     );

@@ -144,6 +144,7 @@ module granville_core
   trellis u_trellis (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .clear     (soft_reset),
     .symbol    (symbol),
     .dibit     (dibit),

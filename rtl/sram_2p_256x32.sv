@@ -1,6 +1,7 @@
 module sram_2p_256x32 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic                      write_enable,
   input  logic [7:0]                write_address,
   input  logic [31:0]               write_data,
@@ -14,6 +15,7 @@ module sram_2p_256x32 (
   logic        bist_enable;
   logic        bist_enable_last;
   logic        functional_blocked;
+  logic        macro_bist_enable;
   logic        write_access;
   logic        read_access;
   logic        port_a_bist_access;
@@ -34,11 +36,14 @@ module sram_2p_256x32 (
   // changes. The bus enable leads the macro pin by a cycle and the last value
   // trails it by one, so together they cover both cycles of either edge.
   assign functional_blocked = bist.enable | bist_enable | bist_enable_last;
-  assign write_access = write_enable & ~functional_blocked;
-  assign read_access = read_enable & ~functional_blocked;
+  // scan shifts and captures through the flops in front of the macro, so test mode holds
+  // every enable and BIST_EN low and the macro is never accessed
+  assign write_access = write_enable & ~functional_blocked & ~test_mode;
+  assign read_access = read_enable & ~functional_blocked & ~test_mode;
 
-  assign port_a_bist_access = bist.access & ~bist.port;
-  assign port_b_bist_access = bist.access & bist.port;
+  assign port_a_bist_access = bist.access & ~bist.port & ~test_mode;
+  assign port_b_bist_access = bist.access & bist.port & ~test_mode;
+  assign macro_bist_enable = bist_enable & ~test_mode;
   assign bist_din = {32{bist.data}};
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -52,7 +57,7 @@ module sram_2p_256x32 (
     .A_DOUT      (port_a_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_enable),
+    .A_BIST_EN   (macro_bist_enable),
     .A_BIST_MEN  (port_a_bist_access),
     .A_BIST_WEN  (bist.write),
     .A_BIST_REN  (bist.read),
@@ -69,7 +74,7 @@ module sram_2p_256x32 (
     .B_DOUT      (port_b_dout),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (clk),
-    .B_BIST_EN   (bist_enable),
+    .B_BIST_EN   (macro_bist_enable),
     .B_BIST_MEN  (port_b_bist_access),
     .B_BIST_WEN  (bist.write),
     .B_BIST_REN  (bist.read),

@@ -3,6 +3,7 @@ module survivor_mem
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
   input  logic                       first_read_enable,
   input  logic [6:0]                 first_read_address,
   input  logic                       read_enable,
@@ -47,6 +48,7 @@ module survivor_mem
       .read_enable   (macro_read_enable[m]),
       .read_address  ({1'b0, macro_read_address[m]}),
       .read_data     (macro_data[m]),
+      .test_mode     (test_mode),
       .bist          (bist),
       .bist_fail     (bist_fail[m])
     );

@@ -3,6 +3,7 @@ module trellis
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  symbol_t     symbol,
   output dibit_t      dibit,
@@ -459,6 +460,7 @@ module trellis
     .high_write_enable  (dibit.valid & dibit.data),
     .high_write_address (dibit.context_id),
     .high_write_data    (high_word),
+    .test_mode          (test_mode),
     .bist               (bist),
     .bist_fail          (context_fail)
   );
@@ -476,6 +478,7 @@ module trellis
     .select             (select5),
     .newest             (newest),
     .oldest             (oldest),
+    .test_mode          (test_mode),
     .bist               (bist),
     .bist_fail          (survivor_fail)
   );
