@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/granville.toml
 
-.PHONY: all model cases bench early check-floorplan ci signoff clean
+.PHONY: all model cases bench xcheck early check-floorplan ci signoff clean
 
 all: place
 
@@ -18,6 +18,9 @@ cases:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
+xcheck:
+	$(PYTHON) tb/xcheck/run_xcheck.py
+
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
@@ -26,6 +29,7 @@ check-floorplan: place
 
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(PYTHON) tb/xcheck/run_xcheck.py
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 	$(PYTHON) flow/scripts/check_floorplan.py --placed $(PLACED_ODB)
