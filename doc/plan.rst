@@ -721,8 +721,11 @@ All figures are at the slow corner (1.08 V, 125 C) unless stated, with 0.22 ns s
      - 31,000 logic cells are planned. The unit estimates add up to about 23,000 (frontend
        8,000, trellis and branch metrics 5,000, byte assembly and output 2,600, MBIST 2,000,
        SPI 1,800, FIFO 1,200, survivor datapath 1,000, TAP 900, rest 500). The first synthesis
-       count is recorded in the runs record. If it is more than 10% off 31,000 at D = 16, the
-       planned size is corrected here, and the design is neither padded nor cut.
+       at D = 16 gave 30,583 logic cells without ABC's buffers (trellis 9,627, byte assembler
+       6,490, front end 5,376, output queue 5,195, input FIFO 2,120, SPI 842, TAP 625, MBIST
+       200, rest 108), 1.3% under the plan, so the planned size stands. The byte assembler and
+       the output queue are larger than estimated because their per-context and per-entry
+       state is held in flip-flops.
    * - area
      - About 0.6 mm2 of standard cells after scan and repair (estimate) plus 1.059 mm2 of
        SRAM (kit's Liberty) is 1.66 mm2, 49.5% of the trial core less the keep-out. The
