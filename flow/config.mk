@@ -14,7 +14,14 @@ VERILOG_FILES := $(addprefix $(PROJECT_HOME)/,$(shell python3 -c \
   "import json; print(' '.join(json.load(open('$(PROJECT_HOME)/design.json'))['files']))"))
 endif
 export VERILOG_FILES
-export SDC_FILE ?= $(PROJECT_HOME)/flow/sdc/granville.sdc
+export SDC_DIR ?= $(PROJECT_HOME)/flow/sdc
+export SDC_FILE ?= $(SDC_DIR)/granville.sdc
+# one SDC for each mode, each checked after placement
+export SDC_MODES = func shift capture bist
+# The monitor's analog pads have no timing.
+export UNTIMED_PORTS = pmon_a pmon_b
+# inputs that the SDC bounds with set_max_delay alone, as its SPI and reset section says
+export ASYNCHRONOUS_INPUTS = spi_sclk spi_cs_n spi_mosi rst_n jtag_trst_n
 export SYNTH_HDL_FRONTEND = slang
 
 # macros, pads and the process monitor
@@ -25,26 +32,29 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef \
   $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(SRAM_HOME)/lef/$(SRAM).lef \
   $(MONITOR_VIEWS)/process_monitor.lef
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+# Pad timing comes from the kit's own Liberty, which sign-off reads too. The platform's copy
+# has no view of the analog pad.
+IO_LIB_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+export ADDITIONAL_SLOW_LIBS = $(IO_LIB_HOME)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(SRAM_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib \
   $(MONITOR_VIEWS)/process_monitor.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+export ADDITIONAL_FAST_LIBS = $(IO_LIB_HOME)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(SRAM_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib \
   $(MONITOR_VIEWS)/process_monitor.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+export ADDITIONAL_TYP_LIBS = $(IO_LIB_HOME)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(SRAM_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib \
   $(MONITOR_VIEWS)/process_monitor.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/sg13g2_io.gds \
   $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
   $(SRAM_HOME)/gds/$(SRAM).gds
 
 # synthesis
-# Map at the slow corner, where timing is signed off. The analog pad has a model only in
-# the kit's placeholder Liberty, which goes first so that the real pad views replace
-# its other cells.
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_io_dummy.lib \
-  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+# Map at the slow corner, where timing is signed off.
+export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 7299
 # The area script maps for delay as well, and on this kit it gives faster logic than
 # the default speed script for a few percent of area.
@@ -89,7 +99,37 @@ export LOCKUP_LATCH = sg13g2_dllrq_1
 export SCAN_CHAINS = 8
 export SCAN_BALANCE_PCT = 2
 
+# static drop, at an estimate of the workload's power until it is measured
+export IR_SUPPLY_VOLTS = 1.2
+export IR_SRAM_POWER_MW = 56
+export IR_LOGIC_POWER_MW = 64
+
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+# The kit's Liberty allows a fanout of 8, clock nets included.
+export CORNERS = slow fast
+# outputs timed against the forwarded tx_clk
+export FORWARDED_OUTPUTS = tx_data* tx_erasure tx_tag* tx_seg_start tx_valid
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The 44 SRAM clock pins are clocked this much ahead of the registers (ns).
+export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.03
+
+# hand-off views, one Liberty model for each corner
+export HANDOFF_CORNERS = slow typ fast
+
+# routing
+export DIODE_CELL = sg13g2_antennanp
+export DETAILED_ROUTE_END_ITERATION = 64
+export ANTENNA_RATIO_MARGIN = 10
+# Plain fill cells only. Decap cells break Metal1 spacing (M1.b) in the kit's deck.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export FILL_CONFIG = $(PLATFORM_DIR)/fill.json

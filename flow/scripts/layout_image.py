@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: openroad -python layout_image.py PLACED.odb IMAGE.png
+# usage: openroad -python layout_image.py LAYOUT.odb IMAGE.png
 import struct
 import sys
 import zlib
@@ -79,6 +79,36 @@ for row in range(SIZE):
         if density[row][column] > 0:
             shade = int(230 - 200 * min(density[row][column], 1.0))
             pixels[row][column] = (shade, shade, shade + 15 if shade < 240 else shade)
+# signal routing, where there is any, tints the picture blue by wire density
+wiring = [[0] * SIZE for _ in range(SIZE)]
+paths = odb.dbWirePathItr()
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+routed = False
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    routed = True
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                continue
+            x1, y1, x2, y2 = span(odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+            for row in range(y1, y2):
+                for column in range(x1, x2):
+                    wiring[row][column] += 1
+if routed:
+    for row in range(SIZE):
+        for column in range(SIZE):
+            if wiring[row][column]:
+                share = min(wiring[row][column] / 12.0, 1.0)
+                red, green, blue = pixels[row][column]
+                pixels[row][column] = (int(red * (1 - 0.7 * share)), int(green * (1 - 0.5 * share)),
+                                       int(blue + (255 - blue) * 0.6 * share))
+
 for inst in block.getInsts():
     if inst.getMaster().getName() == "sg13g2_dllrq_1":
         box = inst.getBBox()

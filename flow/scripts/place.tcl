@@ -21,8 +21,13 @@ global_connect
 write_db $flow_build/4_2_stitched.odb
 
 # electrical repair and detailed placement
+# Case analysis holds test_mode and test_scan_en in every mode, which hides their nets from
+# repair. The tester switches them all the same, so they are repaired as live nets, and the
+# scan enable gets a buffer tree for its 6,100 loads.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode test_scan_en}]
 repair_design
+read_sdc $sdc_file
 if { [catch { detailed_placement } message] } {
   write_db $flow_build/4_place-failed.odb
   error $message
