@@ -5,15 +5,20 @@ Each row is a run that decided something. Slack is at the slow corner (1.08 V, 1
 0.22 ns setup uncertainty and 5% derates unless the record says otherwise. Hold is at the fast
 corner. The records beside this file give the tool's lines, the cause and the fix.
 
-====================== ========= ========== ========= ========= ======== ========= ============================
-run                    stage     WNS (ns)   TNS (ns)  hold (ns) overflow DRC count cell area (um2)
-====================== ========= ========== ========= ========= ======== ========= ============================
-``synth_first``        synthesis not timed  not timed not timed n/a      n/a       551,600 (30,583 logic cells)
-``pdn_bringup``        grid      not timed  not timed not timed n/a      n/a       stub core
-``place_bringup``      placement +0.341 clk -26.7 all not run   1.38%    not run   672,700
-``constraints_placed`` placement +0.009 clk not kept  not run   1.38%    not run   672,700
-====================== ========= ========== ========= ========= ======== ========= ============================
+====================== ============== ========== ========= ========= ======== ========= ============================
+run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DRC count cell area (um2)
+====================== ============== ========== ========= ========= ======== ========= ============================
+``synth_first``        synthesis      not timed  not timed not timed n/a      n/a       551,600 (30,583 logic cells)
+``pdn_bringup``        grid           not timed  not timed not timed n/a      n/a       stub core
+``place_bringup``      placement      +0.341 clk -26.7 all not run   1.38%    not run   672,700
+``constraints_placed`` placement      +0.009 clk not kept  not run   1.38%    not run   672,700
+first route            global route   -3.922     -60.370   -0.208    0        not run   766,967
+first route            detailed route -2.960 tdo -2.960    -0.550    0        0         770,235
+====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
 placement (``tx_clk`` before the tree, ``jtag_tdo``, and two constraint faults then still open)
-are listed in the placement record.
+are listed in the placement record. From global route on, the figures are the flow's own report
+with both corners loaded and propagated clocks (placement parasitics at global route, extracted
+ones after detailed route). The first detailed route met setup everywhere but at ``jtag_tdo``,
+and its 29 hold misses are SRAM ``A_DIN`` pins. Its hold-buffer share is 0.52% of cell area.

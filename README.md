@@ -17,8 +17,11 @@ database: SRAMs in yellow, the process monitor's keep-out in pink, signal pads i
 ## Status
 
 The chip is not signed off. The RTL, testbench, constraints and flow through detailed placement
-are in place; clock tree, routing and the full sign-off run are the next work. Open items stand
-in `signoff/pending` with their figures.
+are in place and run in CI. The back-end stages (clock tree, route, finish, GDS, hand-off views)
+exist as make targets, and a first detailed route met setup everywhere but at `jtag_tdo`, with
+no global-route overflow and no router violations. That route was made from the RTL before the
+SRAMs were held idle in test mode, so it is to be repeated. The whole sign-off run has not been
+made yet. Open items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,9 +31,9 @@ in `signoff/pending` with their figures.
 | logic cells | about 31,000 | 30,583 | `runs/synth_first.rst` |
 | utilization | 52% (cells and SRAMs over core less keep-out) | 51.6% placed (command's `utilisation_pct` 56.4%) | `runs/place_bringup.rst` |
 | scan chains | eight, lengths within 2% | eight of 761 to 762 flops, five lockup latches | `runs/place_bringup.rst` |
-| hold buffers | under 8% of cell area | not measured yet | |
+| hold buffers | under 8% of cell area | 0.52% after the first detailed route | `runs/README.rst` |
 | static IR drop | 1.6% per rail at the workload's power | not measured yet | |
-| JTAG TDO | 40% of TCK | -0.95 ns placed, -4.0 ns after a trial clock tree (listed miss) | `runs/constraints_placed.rst` |
+| JTAG TDO | 40% of TCK | -2.96 ns after the first detailed route (listed miss) | `runs/README.rst` |
 | testbench | self-checking, against the model | 12 runs pass; mutants 27 of 30 and 16 of 20; lines 99.3%, branches 95.7% | `signoff --only bench,coverage,mutants` |
 
 ## Tools
