@@ -32,7 +32,7 @@ made yet. Open items stand in `signoff/pending` with their figures.
 | utilization | 52% (cells and SRAMs over core less keep-out) | 51.6% placed (command's `utilisation_pct` 56.4%) | `runs/place_bringup.rst` |
 | scan chains | eight, lengths within 2% | eight of 761 to 762 flops, five lockup latches | `runs/place_bringup.rst` |
 | hold buffers | under 8% of cell area | 0.52% after the first detailed route | `runs/README.rst` |
-| static IR drop | 1.6% per rail at the workload's power | not measured yet | |
+| static IR drop | 1.6% per rail at the workload's power | estimate: VDD 1.16%, VSS 0.96% (OpenROAD on the placed grid, 120 mW assumed, one source a pad) | `make ir` |
 | JTAG TDO | 40% of TCK | -2.96 ns after the first detailed route (listed miss) | `runs/README.rst` |
 | testbench | self-checking, against the model | 12 runs pass; mutants 27 of 30 and 16 of 20; lines 99.3%, branches 95.7% | `signoff --only bench,coverage,mutants` |
 
