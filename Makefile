@@ -34,5 +34,10 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 	$(PYTHON) flow/scripts/check_floorplan.py --placed $(PLACED_ODB)
 
+signoff: gds
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/granville
+	$(MAKE) scan-shift bist-netlist check-layout ODB=build/granville/final.odb
+	$(PYTHON) tb/xcheck/run_xcheck.py
+
 clean:
 	rm -rf build/flow build/signoff
