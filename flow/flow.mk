@@ -104,13 +104,16 @@ $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/grt.settings \
     $(addprefix $(FLOW_SCRIPTS)/,grt.tcl report.tcl)
 	$(call run_stage,6_grt,$(OPENROAD) $(FLOW_SCRIPTS)/grt.tcl)
 
-route: $(FLOW_BUILD)/7_route.odb
+route: $(FLOW_BUILD)/7_repair.odb
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/route.settings \
     $(addprefix $(FLOW_SCRIPTS)/,route.tcl report.tcl)
 	$(call run_stage,7_route,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)
 
+$(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/7_route.odb $(addprefix $(FLOW_SCRIPTS)/,routed_repair.tcl report.tcl)
+	$(call run_stage,7_repair,$(OPENROAD) $(FLOW_SCRIPTS)/routed_repair.tcl)
+
 finish: $(FLOW_BUILD)/8_final.odb
-$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_SCRIPTS)/finish.tcl
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_repair.odb $(FLOW_SCRIPTS)/finish.tcl
 	$(call run_stage,8_finish,$(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl)
 
 # layout stream
@@ -177,7 +180,7 @@ handoff: $(SIGNOFF_BUILD)/final.gds $(FLOW_SCRIPTS)/handoff.tcl
 	  $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call run_stage,9_handoff_$(corner),env HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_PART="corner $(corner)" $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)$(newline)\
-	cp $(FLOW_BUILD)/7_route.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef$(newline))
+	cp $(FLOW_BUILD)/7_repair.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef$(newline))
 	$(foreach mode,$(SDC_MODES),$(call run_stage,9_handoff_$(mode),env HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_PART="mode $(mode)" $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)$(newline))
 

@@ -12,13 +12,15 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``pdn_bringup``        grid           not timed  not timed not timed n/a      n/a       stub core
 ``place_bringup``      placement      +0.341 clk -26.7 all not run   1.38%    not run   672,700
 ``constraints_placed`` placement      +0.009 clk not kept  not run   1.38%    not run   672,700
-first route            global route   -3.922     -60.370   -0.208    0        not run   766,967
-first route            detailed route -2.960 tdo -2.960    -0.550    0        0         770,235
+``route_first``        global route   -3.922     -60.370   -0.208    0        not run   766,967
+``route_first``        detailed route -3.512 tdo not kept  -0.159    0        0         770,235
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
 placement (``tx_clk`` before the tree, ``jtag_tdo``, and two constraint faults then still open)
 are listed in the placement record. From global route on, the figures are the flow's own report
-with both corners loaded and propagated clocks (placement parasitics at global route, extracted
-ones after detailed route). The first detailed route met setup everywhere but at ``jtag_tdo``,
-and its 29 hold misses are SRAM ``A_DIN`` pins. Its hold-buffer share is 0.52% of cell area.
+with both corners loaded and propagated clocks (placement parasitics at global route, the
+extracted SPEF read back for both corners after detailed route). After the first detailed route
+the ``clk`` group missed setup by 0.29 ns at three byte assembler registers, ``jtag_tdo`` by
+3.5 ns, and hold by 0.159 ns. Its hold-buffer share is 0.52% of cell area. The route record
+explains why the stage's first report (-2.960 and -0.550) was wrong.

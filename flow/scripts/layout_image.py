@@ -96,7 +96,7 @@ for net in block.getNets():
             shape = path_shape.shape
             if shape.isVia():
                 continue
-            x1, y1, x2, y2 = span(odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+            x1, y1, x2, y2 = span(shape)
             for row in range(y1, y2):
                 for column in range(x1, x2):
                     wiring[row][column] += 1

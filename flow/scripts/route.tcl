@@ -39,6 +39,8 @@ utl::info FLW 701 "detailed route leaves $violations violations"
 write_db $flow_build/7_route.odb
 
 # extracted timing
+# The extraction annotates one corner only, so the file is read back for both.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $flow_build/7_route.spef
+read_spef $flow_build/7_route.spef
 report_stage 7_route

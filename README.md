@@ -18,8 +18,9 @@ database: SRAMs in yellow, the process monitor's keep-out in pink, signal pads i
 
 The chip is not signed off. The RTL, testbench, constraints and flow through detailed placement
 are in place and run in CI. The back-end stages (clock tree, route, finish, GDS, hand-off views)
-exist as make targets, and a first detailed route met setup everywhere but at `jtag_tdo`, with
-no global-route overflow and no router violations. That route was made from the RTL before the
+exist as make targets. A first detailed route ended with no global-route overflow and no router
+violations, with setup missed by 0.29 ns on `clk` and 3.5 ns at `jtag_tdo`, and hold by 0.16 ns
+(`runs/route_first.rst`). That route was made from the RTL before the
 SRAMs were held idle in test mode, so it is to be repeated. The whole sign-off run has not been
 made yet. Open items stand in `signoff/pending` with their figures.
 
@@ -33,7 +34,7 @@ made yet. Open items stand in `signoff/pending` with their figures.
 | scan chains | eight, lengths within 2% | eight of 761 to 762 flops, five lockup latches | `runs/place_bringup.rst` |
 | hold buffers | under 8% of cell area | 0.52% after the first detailed route | `runs/README.rst` |
 | static IR drop | 1.6% per rail at the workload's power | estimate: VDD 1.16%, VSS 0.96% (OpenROAD on the placed grid, 120 mW assumed, one source a pad) | `make ir` |
-| JTAG TDO | 40% of TCK | -2.96 ns after the first detailed route (listed miss) | `runs/README.rst` |
+| JTAG TDO | 40% of TCK | -3.5 ns after the first detailed route (listed miss) | `runs/route_first.rst` |
 | testbench | self-checking, against the model | 12 runs pass; mutants 27 of 30 and 16 of 20; lines 99.3%, branches 95.7% | `signoff --only bench,coverage,mutants` |
 
 ## Tools
