@@ -32,7 +32,7 @@ boundary clock inputs     -7.578 before  +0.340         +21
 ``tx_clk``                -1.700 ideal   +6.25          n/a
 ========================= ============== ============== =============
 
-The placed ``clk`` slack meets the milestone's bound of -0.37 ns (5% of the period). Three
+The placed ``clk`` slack meets the bound of -0.37 ns (5% of the period). Three
 misses are physical and stay in the pending list with these figures: ``jtag_tdo`` (the TDO flop
 sits 12 buffer levels down the TCK tree), hold on ``tx_*`` at the slow corner after the tree
 (-1.45 ns, because the falling ``clk`` edge comes 1.2 ns late through its pad and the ``tx_clk``

@@ -25,37 +25,37 @@ within 0.1 ns of the 0.5 ns lead. One was enough:
 
 .. code-block:: text
 
-   [INFO FLW-0602] registers 2.724 ns, SRAM clock pins 1.519 ns, lead 1.204 ns
-   [INFO FLW-0602] registers 2.698 ns, SRAM clock pins 2.226 ns, lead 0.472 ns
+   [INFO FLW-0602] registers 2.708 ns, SRAM clock pins 1.515 ns, lead 1.193 ns
+   [INFO FLW-0602] registers 2.682 ns, SRAM clock pins 2.225 ns, lead 0.457 ns
 
 Every clock net drives at most 8 loads. The register tree's mean insertion delay at the slow
 corner is 2.7 ns. The macro clock pins arrive 0.96 ns after the pad at the earliest, and the
-last register 3.35 ns after it.
+last register 3.32 ns after it. The lead is measured on placement parasitics. On the
+extracted routing it reads 0.53 ns.
 
 Hold repair in the first run started at -5.64 ns on the ``tx_*`` outputs. With both corners in
 one session the forwarded ``tx_clk`` carries the slow corner's latency against the fast
 corner's data, which sign-off, with one corner loaded, does not see. Those outputs are now
-excluded from hold repair in the flow only (``FORWARDED_OUTPUTS``), and the repair inserts
-179 buffers instead.
+excluded from hold repair in the flow only (``FORWARDED_OUTPUTS``). The figures below are
+from the full run of the current netlist.
 
 =============================== =============== ===============
 figure                          tree built      after repair
 =============================== =============== ===============
-setup worst slack, slow         -4.440 ns       -3.892 ns
-setup TNS                       -58.2 ns        -3.892 ns
-hold worst slack, fast          -1.644 ns       +0.026 ns
-hold TNS                        -52.6 ns        0
-hold buffers                    0               179
-hold-buffer share of cell area  0               0.38%
-cell area                       764,000 um2     767,000 um2
+setup worst slack, slow         -4.540 ns       -4.036 ns
+setup TNS                       -9.6 ns         -4.036 ns
+hold worst slack, fast          -1.702 ns       +0.031 ns
+hold TNS                        -52.0 ns        0
+hold buffers                    0               232
+hold-buffer share of cell area  0               0.49%
+cell area                       765,400 um2     769,200 um2
 =============================== =============== ===============
 
 The remaining setup miss is ``jtag_tdo`` against 40% of TCK, the miss that the specification
 expects, larger here because the SDC still counts the TDO budget from the ideal TCK edge
-rather than from the tree's mean arrival. The TNS before repair came mostly from reset
-recovery paths to the path comparator, which resizing mended. The hold misses before repair
-were SRAM data inputs (-0.44 ns, as the 0.47 ns lead covers less than the 1.03 ns DIN hold at
-the slow corner), the DDR falling-edge capture flops (-0.99 ns) and the TAP inputs against
-the TCK tree (-1.64 ns).
+rather than from the tree's mean arrival. The hold misses before repair were SRAM data
+inputs (-0.40 ns, as the 0.46 ns lead covers less than the 1.03 ns DIN hold at the slow
+corner), the DDR falling-edge capture flops (-1.02 ns) and the TAP inputs against the TCK
+tree (-1.70 ns).
 
 The stage takes 2 minutes on eight threads.

@@ -31,8 +31,8 @@ that lies under or next to a Metal5 strap. A rail reaches TopMetal1 only through
 via, whose Metal5 landing is 0.62 um tall. Where a strap of the same net lies on the rail, or a
 strap of either net comes within about 0.5 um of the landing, pdngen drops every stacked via
 of that rail, and the rail is left with no connection above it. Channel repair then tries
-Metal5 straps of its own in the same place, rebuilds all 30,000 vias after each attempt and
-gives up. The long runs and the quick failures are one fault.
+Metal5 straps of its own in the same place, rebuilds every via of the grid after each attempt
+and gives up. The long runs and the quick failures are one fault.
 
 The straps now run along the middle of every seventh row, 1.4 um wide, so each edge is
 1.19 um from the rails on both sides. No stacked via is lost, and ``pdngen`` takes 4 s for the
@@ -49,3 +49,25 @@ each VDD pad, 10 um clear of the pad's VSS strap, so that all ten supply pads ha
 strap to the ring.
 
 After placement ``check_power_grid`` finds every shape of VDD and VSS connected.
+
+Static drop
+-----------
+
+``make ir`` runs OpenROAD's ``analyze_power_grid`` on the placed grid for each rail, with one
+source on each of the five VDD or five VSS pads, where the ring's TopMetal2 strap enters it.
+The power is the specification's estimate for the workload, 120 mW: 56 mW divided equally among
+the eleven SRAMs and 64 mW spread over the standard cells by area. The drop is read at the
+cells' supply pins.
+
+====== ========== ======= ========================================== =====================
+rail   worst drop share   where                                      limit at this power
+====== ========== ======= ========================================== =====================
+VDD    13.96 mV   1.16%   east strip beside the SRAMs, far from the  19.2 mV (1.6%)
+                          one east VDD pad
+VSS    11.49 mV   0.96%   the spine beside survivor row B            19.2 mV (1.6%)
+====== ========== ======= ========================================== =====================
+
+The figures rest on an estimate of the power and on OpenROAD's own resistance model of the
+grid. Sign-off's drop, at the workload's measured power with its own extraction, has not
+been run. On the netlist before the SRAM wrappers were held idle in test mode the same grid
+read 16.48 mV and 16.23 mV.

@@ -8,10 +8,10 @@ forwarded-clock byte bus, is controlled over SPI, and has full scan, memory BIST
 IEEE 1149.1 TAP. It is one flat sign-off level, `granville`, with its 80-position pad ring,
 eleven 256x32 two-port SRAMs and a north-east keep-out for the process monitor.
 
-![placed chip](doc/granville_placed.png)
+![routed chip](doc/granville_routed.png)
 
-The placed chip (2650 um die), drawn by `flow/scripts/layout_image.py` from the placed
-database: SRAMs in yellow, the process monitor's keep-out in pink, signal pads in green
+The routed chip (2650 um die), drawn by `flow/scripts/layout_image.py` from the final
+database of the first full run (`runs/route_full.rst`): SRAMs in yellow, the process monitor's keep-out in pink, signal pads in green
 (inputs) and blue (outputs), supply pads in red.
 
 ## Status
