@@ -16,13 +16,13 @@ database of the first full run (`runs/route_full.rst`): SRAMs in yellow, the pro
 
 ## Status
 
-The chip is not signed off. The RTL, testbench, constraints and flow through detailed placement
-are in place and run in CI. The back-end stages (clock tree, route, finish, GDS, hand-off views)
-exist as make targets. A first detailed route ended with no global-route overflow and no router
-violations, with setup missed by 0.29 ns on `clk` and 3.5 ns at `jtag_tdo`, and hold by 0.16 ns
-(`runs/route_first.rst`). That route was made from the RTL before the
-SRAMs were held idle in test mode, so it is to be repeated. The whole sign-off run has not been
-made yet. Open items stand in `signoff/pending` with their figures.
+The chip is not signed off. Closed: specification, model, RTL, testbench (bench, coverage and
+mutants pass), constraints, and the flow through placement, all run in CI. Open: a first full
+run reached a streamed GDS and hand-off views (`runs/route_full.rst`) with no router violations,
+but sign-off timing on it misses `clk` setup by 0.36 ns, clock slew, `rx_clk` port skew and some
+slew and capacitance limits (`runs/route_signoff.rst`). Activ and GatPoly fill, DRC, LVS and the
+whole `make signoff` run have not been made. Open items stand in `signoff/pending` with their
+figures. Figures below are from commit 4e514e1 and earlier.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,9 +32,10 @@ made yet. Open items stand in `signoff/pending` with their figures.
 | logic cells | about 31,000 | 30,583 | `runs/synth_first.rst` |
 | utilization | 52% (cells and SRAMs over core less keep-out) | 51.6% placed (command's `utilisation_pct` 56.4%) | `runs/place_bringup.rst` |
 | scan chains | eight, lengths within 2% | eight of 761 to 762 flops, five lockup latches | `runs/place_bringup.rst` |
-| hold buffers | under 8% of cell area | 0.52% after the first detailed route | `runs/README.rst` |
+| hold buffers | under 8% of cell area | 0.70% after repair on the routed database | `runs/route_full.rst` |
 | static IR drop | 1.6% per rail at the workload's power | estimate: VDD 1.16%, VSS 0.96% (OpenROAD on the placed grid, 120 mW assumed, one source a pad) | `make ir` |
-| JTAG TDO | 40% of TCK | -3.5 ns after the first detailed route (listed miss) | `runs/route_first.rst` |
+| core clock, routed | as above, sign-off timing | -0.36 ns setup on `clk` at 37 endpoints (listed miss) | `runs/route_signoff.rst` |
+| JTAG TDO | 40% of TCK | -3.7 ns after routing (listed miss) | `runs/route_full.rst` |
 | testbench | self-checking, against the model | 12 runs pass; mutants 27 of 30 and 16 of 20; lines 99.3%, branches 95.7% | `signoff --only bench,coverage,mutants` |
 
 ## Tools
