@@ -4,7 +4,7 @@ module byte_assembler
   input  logic   clk,
   input  logic   rst_n,
   input  logic   clear,
-  input  dibit_t dibit,
+  input  dibit_t dibit_in,
   output byte_t  out_byte
 );
 
@@ -27,6 +27,19 @@ module byte_assembler
 
   context_state_t      state [CONTEXTS];
   logic [CONTEXTS-1:0] pending;
+
+  // input stage: the dibit crosses from the trellis in the spine to the east strip in a cycle
+  // of its own. A context recurs no sooner than 12 cycles after its last turn, so the extra
+  // cycle needs no bypass between the state write and the next read.
+  dibit_t dibit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dibit <= '0;
+    else begin
+      dibit <= dibit_in;
+      dibit.valid <= dibit_in.valid & ~clear;
+    end
 
   // stage A: read the context state
   dibit_t         slot;

@@ -156,7 +156,7 @@ module granville_core
     .clk      (clk),
     .rst_n    (core_rst_n),
     .clear    (soft_reset),
-    .dibit    (dibit),
+    .dibit_in (dibit),
     .out_byte (sent_byte)
   );
 
