@@ -346,7 +346,10 @@ Each context keeps a byte phase, a partial byte and an erasure flag. The output 
 has byte phase ``(n - 15) mod 4``, with ``n`` the turn's index counted from the lock. A field
 holds a multiple of 4 data segments (312 in broadcast), so every field starts at phase 0 and the
 phase never needs to be set again after the lock. Four dibits of one context, most significant
-first, make a byte.
+first, make a byte. The assembler registers each dibit on entry, because it sits in the east
+strip, far from the trellis in the spine. It reads a context's state in the next cycle and
+writes it back in the one after, which needs no bypass because a context recurs no sooner than
+12 cycles after its last turn.
 
 Byte order
 ~~~~~~~~~~
@@ -437,6 +440,9 @@ and tails on ``test_so[7:0]``. A ``sg13g2_dllrq_1`` lockup latch, clocked by the
 domain, sits wherever a chain passes between ``clk``, ``rx_clk`` and ``jtag_tck``. After each
 domain crossing the segment starts with a rising-edge flop. Falling-edge flops sit behind a
 lockup latch on their own clock, so a rising-edge flop never feeds a falling-edge flop directly.
+Every chain ends on a rising-edge flop, because a falling-edge tail would change half a shift
+cycle late at its output pad. The last domain's falling-edge flops therefore go ahead of its
+last rising-edge flop, and that hop back to a rising edge needs no latch.
 Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``test_scan_en``.
 In ``test_mode`` the SRAM wrappers hold every macro enable and BIST_EN low, so shift and
 capture never access a macro, whose datasheet forbids an access next to a BIST_EN change. The

@@ -106,10 +106,11 @@ $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/grt.settings \
 
 route: $(FLOW_BUILD)/7_repair.odb
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/route.settings \
-    $(addprefix $(FLOW_SCRIPTS)/,route.tcl report.tcl)
+    $(addprefix $(FLOW_SCRIPTS)/,route.tcl detailed_route.tcl report.tcl)
 	$(call run_stage,7_route,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)
 
-$(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/7_route.odb $(addprefix $(FLOW_SCRIPTS)/,routed_repair.tcl report.tcl)
+$(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/7_route.odb $(addprefix $(FLOW_SCRIPTS)/,routed_repair.tcl detailed_route.tcl \
+    report.tcl)
 	$(call run_stage,7_repair,$(OPENROAD) $(FLOW_SCRIPTS)/routed_repair.tcl)
 
 finish: $(FLOW_BUILD)/8_final.odb

@@ -119,7 +119,26 @@ for { set piece 0 } { $piece < $chain_count } { incr piece } {
       lappend chain {*}[lsort -integer -index 3 [lsort -integer -index 4 $group]]
     }
   }
+
+  # A falling-edge tail would reach its scan output pad half a shift cycle late, so the
+  # falling-edge flops of the last domain go ahead of its last rising-edge flop. The hop
+  # back from falling to rising needs no lockup latch.
   set last [expr { $length - 1 }]
+  if { [lindex $chain $last 2] } {
+    set domain [lindex $chain $last 1]
+    for { set index 0 } { $index < $length } { incr index } {
+      if { [lindex $chain $index 1] eq $domain && [lindex $chain $index 2] } {
+        set first_falling $index
+        break
+      }
+    }
+    set last_rising [expr { $first_falling - 1 }]
+    if { $last_rising < 0 || [lindex $chain $last_rising 1] ne $domain } {
+      utl::error FLW 407 "chain piece $piece has no rising-edge $domain flop to end on"
+    }
+    set chain [concat [lrange $chain 0 [expr { $last_rising - 1 }]] \
+      [lrange $chain $first_falling end] [list [lindex $chain $last_rising]]]
+  }
   if { [lindex $chain $last 6] } {
     for { set swap [expr { $last - 1 }] } { $swap >= 0 } { incr swap -1 } {
       set candidate [lindex $chain $swap]
