@@ -34,10 +34,18 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 	$(PYTHON) flow/scripts/check_floorplan.py --placed $(PLACED_ODB)
 
+# Every part runs, and the target fails at the end if any part failed. SIGNOFF_FLAGS can
+# add --record once the figures are to be renewed.
+SIGNOFF_FLAGS ?=
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/granville
-	$(MAKE) scan-shift bist-netlist check-layout ODB=build/granville/final.odb
-	$(PYTHON) tb/xcheck/run_xcheck.py
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/granville || status=1; \
+	$(MAKE) --no-print-directory scan-shift ODB=build/granville/final.odb || status=1; \
+	$(MAKE) --no-print-directory bist-netlist ODB=build/granville/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-layout ODB=build/granville/final.odb || status=1; \
+	$(PYTHON) tb/xcheck/run_xcheck.py || status=1; \
+	echo "make signoff: $$([ $$status = 0 ] && echo every part passed || echo a part failed)"; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,5 +1,8 @@
 include = "signoff/granville.limits.toml"
 design = "design.json"
+# The die is 2.65 mm on a side, and DRC, LVS and the netlist runs take several times a
+# small block's time.
+patience = 3
 
 [files]
 synth = "build/granville/synth.v"

@@ -125,7 +125,11 @@ module granville_tb;
     void'($value$plusargs("rx_delay_ns=%f", rx_delay_ns));
     case (test_name)
       "resets", "mbist", "tap": case_name = "resetwork";
-      "mbist_fault", "registers": case_name = "";
+      "mbist_fault": case_name = "";
+      "registers": begin
+        case_name = "";
+        watchdog_ns = 1200000.0;
+      end
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));

@@ -109,11 +109,12 @@
   endtask
 
   // TAP sequences run in one process, for the same reason as SPI frames
-  typedef enum int {TAP_IDLE, TAP_RESET, TAP_IR, TAP_DR} tap_kind_t;
+  typedef enum int {TAP_IDLE, TAP_RESET, TAP_IR, TAP_DR, TAP_RAW} tap_kind_t;
 
   tap_kind_t   tap_kind;
   int          tap_length;
   logic [63:0] tap_in;
+  logic [63:0] tap_tms;
   logic [63:0] tap_out;
   bit          tap_go = 1'b0;
 
@@ -139,6 +140,13 @@
           tms[5] = 1'b0;
           count = 6;
         end
+        TAP_RAW: begin
+          for (int i = 0; i < tap_length; i++) begin
+            tms[i] = tap_tms[i];
+            tdi[i] = tap_in[i];
+          end
+          count = tap_length;
+        end
         default: begin
           tms[0] = 1'b1;
           if (tap_kind == TAP_IR) begin
@@ -162,7 +170,7 @@
           count += 2;
         end
       endcase
-      if ((tap_kind == TAP_IR || tap_kind == TAP_DR) && tap_state != RUN_TEST_IDLE) begin
+      if (tap_kind != TAP_IDLE && tap_kind != TAP_RESET && tap_state != RUN_TEST_IDLE) begin
         fail($sformatf("bench: scan from %s", tap_state.name()));
       end
       tap_out = '0;
@@ -184,6 +192,57 @@
     tap_go = 1'b1;
     wait (!tap_go);
     data_out = tap_out;
+  endtask
+
+  // free TMS and TDI bits from Run-Test/Idle, bit 0 first. out gets the TDO bits of the
+  // Shift-IR and Shift-DR cycles in order
+  task automatic tap_raw(input int length, input logic [63:0] tms, input logic [63:0] tdi,
+                         output logic [63:0] out, output int shifted);
+    logic [63:0] every;
+    tap_state_t  state;
+    tap_tms = tms;
+    tap_sequence(TAP_RAW, length, tdi, every);
+    out = '0;
+    shifted = 0;
+    state = RUN_TEST_IDLE;
+    for (int i = 0; i < length; i++) begin
+      if (state == SHIFT_IR || state == SHIFT_DR) begin
+        out[shifted] = every[i];
+        shifted++;
+      end
+      state = tap_next(state, tms[i]);
+    end
+    if (tap_state != RUN_TEST_IDLE) begin
+      fail($sformatf("bench: TMS sequence ends in %s", tap_state.name()));
+    end
+  endtask
+
+  // bits from text, spaces skipped, with ones beyond the text
+  function automatic logic [63:0] text_bits(string text, output int count);
+    logic [63:0] value;
+    value = '1;
+    count = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "0" || text[i] == "1") begin
+        value[count] = (text[i] == "1");
+        count++;
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic tap_script(input string tms_text, input string tdi_text, output logic [63:0] out,
+                            output int shifted);
+    logic [63:0] tms;
+    logic [63:0] tdi;
+    int          length;
+    int          tdi_length;
+    tms = text_bits(tms_text, length);
+    tdi = text_bits(tdi_text, tdi_length);
+    if (tdi_length != 0 && tdi_length != length) begin
+      fail($sformatf("bench: %0d TMS bits and %0d TDI bits", length, tdi_length));
+    end
+    tap_raw(length, tms, tdi, out, shifted);
   endtask
 
   task automatic tap_idle();

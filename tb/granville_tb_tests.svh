@@ -466,6 +466,40 @@
     end
   endtask
 
+  // scans through Pause and Exit2, and Capture straight to Exit1
+  task automatic check_tap_pauses();
+    logic [63:0] value;
+    int          shifted;
+
+    // IDCODE in two halves, held in Pause-DR between them and after them
+    tap_instruction(IR_IDCODE);
+    tap_script("100 0000000000000001 001 0 0000000000000001 0110", "", value, shifted);
+    if (shifted != 32 || value[31:0] != IDCODE) begin
+      fail($sformatf("IDCODE read across Pause-DR: %0d bits, %08h", shifted, value[31:0]));
+    end
+
+    // IDCODE loaded in two halves across Pause-IR, from BYPASS
+    tap_instruction(IR_BYPASS);
+    tap_script("1100 01 001 0 01 0110", "1111 10 111 1 00 1111", value, shifted);
+    if (shifted != 4 || value[3:0] != 4'b0001) begin
+      fail($sformatf("IR scan across Pause-IR: %0d bits, captured %b", shifted, value[3:0]));
+    end
+    expect_idcode("after an IR scan across Pause-IR");
+
+    // an IR scan that shifts nothing updates the captured 0001, which is IDCODE
+    tap_instruction(IR_BYPASS);
+    tap_script("110110", "", value, shifted);
+    expect_idcode("after an IR scan with no Shift-IR");
+
+    // a DR scan that shifts nothing leaves BYPASS selected
+    tap_instruction(IR_BYPASS);
+    tap_script("10110", "", value, shifted);
+    tap_dr(16, 64'h6D2C, value);
+    if (value[15:0] != {16'h6D2C << 1}) begin
+      fail($sformatf("BYPASS after a DR scan with no Shift-DR shifted 6D2C out as %04h", value[15:0]));
+    end
+  endtask
+
   task automatic run_tap();
     logic [63:0]                value;
     logic [BOUNDARY_LENGTH-1:0] preload;
@@ -492,6 +526,7 @@
     if (value[15:0] != {16'h4C71 << 1}) begin
       fail($sformatf("code 0101 shifted 4C71 out as %04h", value[15:0]));
     end
+    check_tap_pauses();
 
     // SAMPLE captures the pins; PRELOAD loads the output pattern for EXTEST
     preload = '0;
@@ -588,6 +623,95 @@
     spi_expect(REG_FIFO_DROPS, 16'h0000, "after a write");
     spi_write(REG_OUT_DROPS, 16'h0000);
     spi_expect(REG_OUT_DROPS, 16'h0000, "after a write");
+
+    check_drop_saturation();
+    check_blank_clamp();
+    check_test_mode_reset();
+  endtask
+
+  // words into the input FIFO while clk is stopped, counted in FIFO_DROPS once clk runs
+  task automatic stopped_clk_words(int words);
+    outputs_checked(1'b0);
+    @(negedge clk);
+    clk_run = 1'b0;
+    drive_extra(words, 16'h9C00);
+    clk_run = 1'b1;
+    #1000;
+    outputs_checked(1'b1);
+  endtask
+
+  // FIFO_DROPS saturates over two stops of clk, each within the 65,535 words that one stop
+  // may count
+  task automatic check_drop_saturation();
+    logic [15:0] value;
+    stopped_clk_words(40000);
+    spi_read(REG_FIFO_DROPS, value);
+    $display("FIFO_DROPS %0d after 40000 words with clk stopped", value);
+    if (value < 40000 - 16 || value > 40000) begin
+      fail($sformatf("FIFO_DROPS %0d after 40000 words into a stopped FIFO of 8 pairs", value));
+    end
+    stopped_clk_words(26000);
+    spi_expect(REG_FIFO_DROPS, 16'hFFFF, "after 66000 words in two stops of clk");
+    spi_write(REG_FIFO_DROPS, 16'h0000);
+    spi_expect(REG_FIFO_DROPS, 16'h0000, "after a write to the saturated count");
+  endtask
+
+  // channel 3 locks on a field sync segment of zeros, and one symbol of -512 in its first data
+  // segment counts as blanked. Its magnitude is 511, and the threshold is 192 at most
+  task automatic check_blank_clamp();
+    logic [15:0] word;
+    for (int index = 0; index < 832 + 64; index++) begin
+      word = 16'h8C00;
+      if (index == 0) begin
+        word |= 16'h6000;
+      end
+      if (index == 832) begin
+        word |= 16'h2000;
+      end
+      if (index == 832 + 20) begin
+        word |= 16'h0200;
+      end
+      @(rx_clk);
+      #(rx_delay_ns);
+      drive_word(word);
+    end
+    @(rx_clk);
+    #(rx_delay_ns);
+    drive_word('0);
+    #2000;
+
+    // zeros put the comb sum near 250 x 1600 and the direct sum at 499 x 400, so the
+    // automatic choice stays direct
+    spi_expect(REG_STATUS, 16'h0008, "with channel 3 locked on zeros");
+    spi_expect(REG_BLANKED, 16'h0001, "after one symbol of -512");
+  endtask
+
+  // in test_mode rst_n reaches every domain straight, but the input FIFO's write side still
+  // waits for the ready level to cross its synchroniser. A field sync word captured on the
+  // falling edge just after a short rst_n pulse must be dropped, and one held for 16 edges
+  // accepted
+  task automatic check_test_mode_reset();
+    test_mode = 1'b1;
+    #100;
+    @(posedge rx_clk);
+    #(rx_delay_ns);
+    drive_word(16'hE400);
+    #1.0;
+    rst_n = 1'b0;
+    #3.0;
+    rst_n = 1'b1;
+    @(negedge rx_clk);
+    #(rx_delay_ns);
+    drive_word('0);
+    outputs_checked(1'b1);
+    #2000;
+    spi_expect(REG_STATUS, 16'h0000, "after a field sync word on the first rx_clk edge after rst_n in test_mode");
+
+    drive_extra(16, 16'hF400);
+    #2000;
+    spi_expect(REG_STATUS, 16'h0020, "after a field sync word held for 16 rx_clk edges in test_mode");
+    test_mode = 1'b0;
+    #100;
   endtask
 
   // MBIST with a fault from the SRAM model (+sram_fault), +fail_flag naming the
