@@ -293,7 +293,7 @@
     if (reset_acted && !rst_n && tx_valid) begin
       fail("tx_valid during rst_n");
     end
-    if (monitor_on && tx_valid) begin
+    if (reset_acted && monitor_on && tx_valid) begin
       byte_seen({tx_seg_start, tx_erasure, tx_tag, tx_data});
     end
   end
