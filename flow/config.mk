@@ -117,6 +117,8 @@ export FORWARDED_OUTPUTS = tx_data* tx_erasure tx_tag* tx_seg_start tx_valid
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Register clock pins further than this from their tree buffer (um) get a leaf buffer nearby.
+export CLOCK_SINK_REACH = 120
 # The 44 SRAM clock pins are clocked this much ahead of the registers (ns).
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
