@@ -18,7 +18,13 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# jtag_tdo is bound by its pad, which no repair can change, and repair on its net stopped
+# with RSZ-0074 (no global route to the pad's pin). The repair here leaves it out, and
+# sign-off still times it.
+set_false_path -setup -to [get_ports jtag_tdo]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+reset_path -setup -to [get_ports jtag_tdo]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
