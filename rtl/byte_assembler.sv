@@ -31,14 +31,20 @@ module byte_assembler
   // input stage: the dibit crosses from the trellis in the spine to the east strip in a cycle
   // of its own. A context recurs no sooner than 12 cycles after its last turn, so the extra
   // cycle needs no bypass between the state write and the next read.
-  dibit_t dibit;
+  // The stage also decodes the context into a one-hot select, so that the state read in the
+  // next cycle is an AND-OR of registers rather than a mux tree under a few heavily loaded
+  // address bits.
+  dibit_t              dibit;
+  logic [CONTEXTS-1:0] select;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       dibit <= '0;
-    else begin
+      select <= '0;
+    end else begin
       dibit <= dibit_in;
       dibit.valid <= dibit_in.valid & ~clear;
+      select <= CONTEXTS'(1) << dibit_in.context_id;
     end
 
   // stage A: read the context state
@@ -63,14 +69,26 @@ module byte_assembler
       field_first_send <= dibit.first_segment && dibit.position == 10'(FIELD_FIRST_SEND);
     end
 
+  localparam int STATE_BITS = $bits(context_state_t);
+
+  logic [CONTEXTS-1:0] selected_bits [STATE_BITS];
+  context_state_t      selected_state;
+
+  always_comb
+    for (int bit_index = 0; bit_index < STATE_BITS; bit_index++) begin
+      for (int index = 0; index < CONTEXTS; index++)
+        selected_bits[bit_index][index] = state[index][bit_index] & select[index];
+      selected_state[bit_index] = |selected_bits[bit_index];
+    end
+
   always_ff @(posedge clk)
-    read_state <= state[dibit.context_id];
+    read_state <= selected_state;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       read_pending <= 1'b0;
     else
-      read_pending <= pending[dibit.context_id];
+      read_pending <= |(pending & select);
 
   // stage B: place the dibit, send a waiting or completed byte
   logic [1:0]     phase;

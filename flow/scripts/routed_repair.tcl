@@ -19,13 +19,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# jtag_tdo is bound by its pad, which no repair can change, and repair on its net stopped
-# with RSZ-0074 (no global route to the pad's pin). The repair here leaves it out, and
-# sign-off still times it.
-set_false_path -setup -to [get_ports jtag_tdo]
+# The nets into the output pads are kept as they are. Repair on them stopped with RSZ-0074,
+# because the resizer finds no global route to a pad's pin.
+set pad_nets [get_nets -of_objects [get_pins -quiet {u_pad_*/c2p u_pad_*/c2p_en}]]
+set_dont_touch $pad_nets
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-reset_path -setup -to [get_ports jtag_tdo]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_touch $pad_nets
 detailed_placement
 
 set changed [dict create]
