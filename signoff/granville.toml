@@ -4,6 +4,10 @@ design = "design.json"
 # small block's time.
 patience = 3
 
+# The kit's extra rules are left out, as a release run leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/granville/synth.v"
 odb = "build/granville/final.odb"

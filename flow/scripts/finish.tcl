@@ -2,6 +2,58 @@ set stage_input 7_repair.odb
 set script_dir [file dirname [info script]]
 source $script_dir/load.tcl
 
+# supply notches on Metal5
+# A rail's stacked via lands on Metal5 0.18 um from the Metal5 strap of the same net above it,
+# closer than the layer's spacing (M5.b), because the straps sit 0.7 um lower than the grid
+# intends. Each such gap between two shapes of one supply net is filled.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set min_space [$metal5 getSpacing]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if { [$shape isVia] } {
+        lassign [$shape getViaXY] x y
+        set master [expr { [$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia] }]
+        foreach via_box [$master getBoxes] {
+          if { [$via_box getTechLayer] eq $metal5 } {
+            lappend boxes [list [expr { $x + [$via_box xMin] }] [expr { $y + [$via_box yMin] }] \
+              [expr { $x + [$via_box xMax] }] [expr { $y + [$via_box yMax] }]]
+          }
+        }
+      } elseif { [$shape getTechLayer] eq $metal5 } {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set by_bottom [dict create]
+  foreach box $boxes {
+    dict lappend by_bottom [expr { [lindex $box 1] / $dbu }] $box
+  }
+  set bridge_wire [odb::dbSWire_create $net ROUTED]
+  set bridges 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    foreach key [list [expr { $y2 / $dbu }] [expr { $y2 / $dbu + 1 }]] {
+      if { ![dict exists $by_bottom $key] } {
+        continue
+      }
+      foreach other [dict get $by_bottom $key] {
+        lassign $other ox1 oy1 ox2 oy2
+        set gap [expr { $oy1 - $y2 }]
+        set left [expr { max($x1, $ox1) }]
+        set right [expr { min($x2, $ox2) }]
+        if { $gap > 0 && $gap < $min_space && $right > $left } {
+          odb::dbSBox_create $bridge_wire $metal5 $left $y2 $right $oy1 STRIPE
+          incr bridges
+        }
+      }
+    }
+  }
+  utl::info FLW 902 "$bridges Metal5 gaps on $net_name filled"
+}
+
 # metal fill
 # Fill shapes go into the database so that the routing check sees them. The keep-out gets
 # none, because the monitor's cell brings its own.

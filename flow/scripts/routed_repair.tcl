@@ -19,13 +19,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The nets into the output pads are kept as they are. Repair on them stopped with RSZ-0074,
-# because the resizer finds no global route to a pad's pin.
-set pad_nets [get_nets -of_objects [get_pins -quiet {u_pad_*/c2p u_pad_*/c2p_en}]]
-set_dont_touch $pad_nets
+# The output bus and jtag_tdo are left out of this repair, and timed again before the stage
+# reports. Repair on their nets near the pads stopped with RSZ-0074 (the resizer found no
+# global route to a pin), jtag_tdo is bound by its pad, and with both corners loaded the
+# forwarded tx_* outputs show setup misses that one corner at a time does not.
+set pad_outputs [get_ports {tx_* jtag_tdo}]
+set_false_path -to $pad_outputs
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-unset_dont_touch $pad_nets
+unset_path_exceptions -to $pad_outputs
 detailed_placement
 
 set changed [dict create]
