@@ -54,6 +54,44 @@ foreach net_name {VDD VSS} {
   utl::info FLW 902 "$bridges Metal5 gaps on $net_name filled"
 }
 
+# overlapping via arrays
+# Where a core strap meets the ring beside a pad connection, pdngen puts two TopVia2 arrays of
+# one net over each other at different pitches, and their cuts merge into shapes of the wrong
+# size (TV2.a, TV2.b). The smaller array goes, since the metal above and below is joined.
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+proc via_master { via } {
+  return [expr { [$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia] }]
+}
+foreach net_name {VDD VSS} {
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if { [$shape isVia] && [[via_master $shape] getTopLayer] eq $top_metal2 } {
+        lappend vias [list $shape [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          [expr { double([$shape xMax] - [$shape xMin]) * ([$shape yMax] - [$shape yMin]) }]]
+      }
+    }
+  }
+  array unset gone
+  set removed 0
+  foreach first $vias {
+    lassign $first via x1 y1 x2 y2 area
+    foreach second $vias {
+      lassign $second other ox1 oy1 ox2 oy2 other_area
+      if { $other eq $via || [info exists gone($via)] || [info exists gone($other)]
+           || $ox1 >= $x2 || $ox2 <= $x1 || $oy1 >= $y2 || $oy2 <= $y1
+           || [$other getViaXY] eq [$via getViaXY] } {
+        continue
+      }
+      set smaller [expr { $area < $other_area ? $via : $other }]
+      set gone($smaller) 1
+      odb::dbSBox_destroy $smaller
+      incr removed
+    }
+  }
+  utl::info FLW 903 "$removed overlapping TopVia2 arrays removed on $net_name"
+}
+
 # metal fill
 # Fill shapes go into the database so that the routing check sees them. The keep-out gets
 # none, because the monitor's cell brings its own.
