@@ -140,9 +140,12 @@ $(FLOW_BUILD)/sealring.gds: $(FLOW_BUILD)/8_final.odb
 	$(KIT_KLAYOUT) -r $(PDK_KLAYOUT)/tech/scripts/sealring.py -rd width=$$side -rd height=$$side \
 	  -rd output=$@ > $(FLOW_LOGS)/8_sealring.log 2>&1
 
-# Metal fill comes from the database. Activ and GatPoly come with the cells, whose fill cells
-# carry both, and with the monitor's placeholder. The kit's filler script is not used, because
-# it also fills over cells and ran for over half an hour at 18 GB on this die.
+# The database brings metal fill in the core, and the monitor's placeholder its own fill.
+# fill.py adds Activ and GatPoly fill in the top cell, clear of every cell outline, and metal
+# fill, over the row fill cells too, wherever a layer's density still misses the kit's
+# limits. It leaves the keep-out around the placeholder empty for the monitor's layout. The
+# kit's filler script is not used, because it also fills over cells and ran for over half an
+# hour at 18 GB on this die.
 $(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/klayout.lyt $(FLOW_BUILD)/sealring.gds \
     $(MONITOR_GDS)
 	@echo "8_merge: def2stream.py"
@@ -156,10 +159,14 @@ $(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/klayout.lyt $
 	grep -E "ERROR|WARN" $(FLOW_LOGS)/8_merge.log | sort | uniq -c | head -n 12; \
 	exit $$status
 
+$(FLOW_BUILD)/8_fill.gds: $(FLOW_BUILD)/8_final.gds $(FLOW_SCRIPTS)/fill.py
+	$(call run_stage,8_fill,$(PYTHON_EXE) $(FLOW_SCRIPTS)/fill.py $< $@ --top $(DESIGN_NAME) \
+	  --row-fill-cells $(FILL_CELLS) --reserved-cells process_monitor)
+
 # sign-off views at fixed paths
 SIGNOFF_BUILD = $(PROJECT_HOME)/build/$(DESIGN_NAME)
 gds: $(SIGNOFF_BUILD)/final.gds
-$(SIGNOFF_BUILD)/final.gds: $(FLOW_BUILD)/8_final.gds $(FLOW_SCRIPTS)/layout_image.py
+$(SIGNOFF_BUILD)/final.gds: $(FLOW_BUILD)/8_fill.gds $(FLOW_SCRIPTS)/layout_image.py
 	@mkdir -p $(@D)
 	cp $(FLOW_BUILD)/1_synth.v $(SIGNOFF_BUILD)/synth.v
 	cp $(FLOW_BUILD)/8_final.odb $(SIGNOFF_BUILD)/final.odb
