@@ -614,7 +614,10 @@ The command's ``utilisation_pct`` counts cells and macros, the monitor's 372,100
 over the whole core. At the target it reads (1,743,456 + 372,100) / 3,724,900 = 56.8%, about
 5 points higher, and it is reported beside the project's figure. At RTL freeze the core side
 becomes the square root of (A + 1,058,933 um2) / (0.52 x 0.9), with A the measured
-standard-cell area after scan and repair. The estimate of 0.6 mm2 gives about 1880 um.
+standard-cell area after scan and repair. The estimate of 0.6 mm2 gives about 1880 um. The
+first whole sign-off run measured 775,656 um2, which gives a core of 1980 um and a die of
+2700 um. The trial outline of 1930 um holds 54.7%, inside the tolerance of 3 points, so the
+layouts so far keep it until the outline is set in the limits.
 
 Clocking
 --------

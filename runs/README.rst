@@ -19,6 +19,15 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``route_full``         detailed route -3.728 tdo -3.945    -0.120    0        0         770,487
 ``route_full``         routed repair  -3.729 tdo -3.729    -0.002    0        0         771,468
 ``route_signoff``      sign-off       -0.361 clk -4.583    -1.916 tx n/a      n/a       772,550
+``route_trial``        placement      +0.345 clk not kept  not run   n/a      not run   not kept
+``route_trial``        global route   -4.127 tdo -4.127    +0.006    0        not run   770,325
+``route_trial``        routed repair  +0.064     0.000     +0.016    0        0         771,722
+``route_trial``        sign-off       -0.470 clk not kept  -0.951 tx n/a      1,563     not kept
+``cts_branches``       clock tree     -2.038 tdo -3.220    +0.030    n/a      n/a       769,692
+``signoff_first``      global route   -2.083 tdo -4.901    -0.026    0        not run   775,175
+``signoff_first``      routed repair  -1.966 tdo -2.645    -2.126 tx 0        0         775,656
+``signoff_first``      sign-off       -1.976 tdo see record -0.016   n/a      1,498     776,860
+``signoff_first``      frozen RTL     -2.084 tdo -3.542    +0.022    0        not run   774,072
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
@@ -36,3 +45,12 @@ netlist, from synthesis to the hand-off views in one ``make handoff``. Its hold-
 estimated 120 mW is 13.96 mV on VDD and 11.49 mV on VSS (grid record ``pdn_metal5``).
 The ``route_signoff`` row is sign-off's own timing of that database (func mode, slow
 corner for setup; the hold figure is the open miss at the ``tx_*`` outputs).
+
+The ``route_trial`` rows are one run from synthesis on the RTL with the byte assembler's input
+register. Its routed-repair figures leave ``jtag_tdo`` out, and its sign-off DRC count is the
+main deck's markers without the kit's bond-pad markers, which sign-off notes and does not count.
+The ``cts_branches`` and ``signoff_first`` rows are one run from that placement with the new
+clock tree; its hold figure after the repair is the flow's two-corner view of the forwarded
+``tx_*`` outputs, which sign-off, one corner at a time, does not find. RTL freeze is at commit
+afc3b22, whose only change after these runs is the byte assembler's one-hot state read. The
+last row is that RTL at global route, in a run stopped during detailed routing.

@@ -11,32 +11,52 @@ eleven 256x32 two-port SRAMs and a north-east keep-out for the process monitor.
 ![routed chip](doc/granville_routed.png)
 
 The routed chip (2650 um die), drawn by `flow/scripts/layout_image.py` from the final
-database of the first full run (`runs/route_full.rst`): SRAMs in yellow, the process monitor's keep-out in pink, signal pads in green
-(inputs) and blue (outputs), supply pads in red.
+database of the run `signoff_first`: SRAMs in yellow, the process monitor's keep-out in pink,
+signal pads in green (inputs) and blue (outputs), supply pads in red.
 
 ## Status
 
-The chip is not signed off. Closed: specification, model, RTL, testbench (bench, coverage and
-mutants pass), constraints, and the flow through placement, all run in CI. Open: a first full
-run reached a streamed GDS and hand-off views (`runs/route_full.rst`) with no router violations,
-but sign-off timing on it misses `clk` setup by 0.36 ns, clock slew, `rx_clk` port skew and some
-slew and capacitance limits (`runs/route_signoff.rst`). Activ and GatPoly fill, DRC, LVS and the
-whole `make signoff` run have not been made. Open items stand in `signoff/pending` with their
-figures. Figures below are from commit 4e514e1 and earlier.
+The chip is not signed off. Every sign-off group and the project's own checks ran on the
+routed, filled GDS of the run `signoff_first` (`runs/signoff_first.rst`). What fails there
+stands in `signoff/pending` with its figure: `clk` setup at the byte assembler's state read,
+`jtag_tdo` setup (bound by its pad), a 16 ps hold miss at one DDR capture register, the
+`tx_*` outputs against the tester's strobe in shift mode, the boundary update registers'
+`jtag_tck` skew in shift and capture, slew and capacitance at SRAM and survivor-memory pins,
+1,498 DRC markers in the power grid, a monitor net on Metal5 inside the keep-out, and the
+record of figures, which has not been made yet. LVS, density, IR drop, power, equivalence, the
+netlist simulations and the crossings pass. The design is one flat sign-off level, so no
+separate flat-timing script is needed.
+
+RTL freeze is declared at commit afc3b22. Its one change after `signoff_first`, a one-hot
+select for the byte assembler's state read, answers that run's setup miss. The RTL at freeze
+has been simulated, synthesised and placed, and routed only up to global route (`clk` -0.02 ns
+in the flow's view); it has not yet been through detailed routing and sign-off. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+`make signoff` runs the sign-off command and the project's scripts and fails at the end if
+any part failed. It has not yet run as one command from a clean checkout; the run of record
+ran the same parts one after another on one database.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `signoff --only bench`, `test=workload` |
-| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.009 ns on `clk` in func and bist, placed, ideal clocks, 5% derates | `runs/constraints_placed.rst` |
-| MBIST | March C-, under 20,000 cycles | 5,272 cycles measured at the TAP, RTL | `test=mbist` |
-| logic cells | about 31,000 | 30,583 | `runs/synth_first.rst` |
-| utilization | 52% (cells and SRAMs over core less keep-out) | 51.6% placed (command's `utilisation_pct` 56.4%) | `runs/place_bringup.rst` |
-| scan chains | eight, lengths within 2% | eight of 761 to 762 flops, five lockup latches | `runs/place_bringup.rst` |
-| hold buffers | under 8% of cell area | 0.70% after repair on the routed database | `runs/route_full.rst` |
-| static IR drop | 1.6% per rail at the workload's power | estimate: VDD 1.16%, VSS 0.96% (OpenROAD on the placed grid, 120 mW assumed, one source a pad) | `make ir` |
-| core clock, routed | as above, sign-off timing | -0.36 ns setup on `clk` at 37 endpoints (listed miss) | `runs/route_signoff.rst` |
-| JTAG TDO | 40% of TCK | -3.7 ns after routing (listed miss) | `runs/route_full.rst` |
-| testbench | self-checking, against the model | 12 runs pass; mutants 27 of 30 and 16 of 20; lines 99.3%, branches 95.7% | `signoff --only bench,coverage,mutants` |
+| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | -0.42 ns setup on `clk` at 24 byte assembler endpoints (listed miss) | `runs/signoff_first.rst` |
+| JTAG TDO | 40% of TCK | -1.98 ns at the slow corner, pad-bound (listed miss); met at typical and fast | `runs/signoff_first.rst` |
+| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist | `test=mbist`, `make bist-netlist` |
+| logic cells | about 31,000 | 30,539 (sign-off's count, buffers and ties aside) | `runs/signoff_first.rst` |
+| utilization | 52% (cells and SRAMs over core less keep-out) | 54.7% on the trial 1930 um core (command's `utilisation_pct` 59.2%); 52% needs a 1980 um core, 2700 um die | `runs/signoff_first.rst` |
+| scan chains | eight, lengths within 2% | eight of 764 to 765 flops (0.13% apart), five lockup latches, every tail on a rising edge; shift passes on the final netlist | `runs/signoff_first.rst` |
+| hold buffers | under 8% of cell area | 0.58% (274 delay cells, 4,474 um2) | `runs/signoff_first.rst` |
+| static IR drop | 1.6% per rail at the workload's power | 0.59% (7.07 mV) at 137.3 mW | `runs/signoff_first.rst` |
+| DRC, LVS | the kit's decks, no waiver | LVS passes; DRC 1,498 markers in the grid (M5.b, TV2, TM2.b), density passes (listed misses) | `runs/signoff_first.rst` |
+| testbench | self-checking, against the model | 12 runs pass; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `signoff --only bench,coverage,mutants` |
+
+Three mutants of all modules and three of the control logic survive. Each changes a register
+that is reloaded, or a path that is used, only where no pin can show the difference (the
+MBIST pass flag before a run, the comb delay line before lock, the second DDR word before the
+FIFO is ready, extra survivor reads on idle slots, the output queue's full case, and the byte
+assembler's skip flag with an invalid slot). The queue never fills in the specified use, so
+the `OUT_DROPS` increment is the one uncovered line pair.
 
 ## Tools
 
@@ -64,9 +84,8 @@ database, and the project's floorplan and scan check.
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, routing layers |
 | `make cts`, `make route`, `make gds`, `make handoff` | the back-end stages and the hand-off views in `build/handoff` |
 | `make scan-shift`, `make bist-netlist`, `make check-layout` | the project's own checks on a database or netlist (`ODB=`, `NETLIST=`) |
-| `make signoff` | the whole sign-off run on the final GDS and the project's own checks (not run yet) |
+| `make signoff` | the whole sign-off run on the final GDS and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
-The chip is one flat level, so no separate flat-timing script is needed.
 
 ## Layout of the repository
 
