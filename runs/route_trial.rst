@@ -115,3 +115,24 @@ TM2.b       5       pdngen's TopMetal2 connection from the ring to a supply pad,
 The finish stage now fills the M5.b gaps and removes the smaller of two overlapping TopVia2
 arrays. The TM2.b markers are left for the grid's pad connections. The extra rules that had
 finished (five of six parts) found nothing. LVS passed 27 of 27 items.
+
+Density before and after fill, from the kit's density deck on the whole die of this run:
+
+=========== ======== ======== ==================================================
+layer       before   after    limits
+=========== ======== ======== ==================================================
+Activ       32.76%   39.35%   35 to 55%, 800 um windows 25 to 65% (lowest 34.0%)
+GatPoly     12.53%   17.78%   at least 15%
+Metal1      30.06%   48.47%   35 to 60%
+Metal2      24.62%   36.06%   35 to 60%
+Metal3 to 5 41 to 43% same    35 to 60%
+=========== ======== ======== ==================================================
+
+The deck's 21 markers before fill (AFil.g, GFil.g, M1.j, M2.j, M1Fil.h 3, M2Fil.h 14) fell to
+none. Metal2 lies only one point above its floor, so it is the first figure to watch when the
+layout changes. The fill keeps 1.5 um from every cell outline, 3 um inside the seal ring and
+10 um from the monitor's placeholder, whose replacement fills the whole keep-out. The fill
+stage gave byte-identical output on two runs. On a clip of the die holding core rows, an SRAM
+and the pad-ring corner, the main deck found the same count for every rule before and after
+fill. The kit's extra rules were run on that clip only, where every fill marker lay on the
+clip's cut lines.
