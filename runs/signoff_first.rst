@@ -76,7 +76,9 @@ and not counted. What failed is the grid of this run's finish stage:
 
 The finish stage now fills the M5.b gaps and removes the smaller of the two overlapping TopVia2
 arrays (``route_trial`` gives the causes); run on this database in a session of its own it
-filled 2,876 gaps on VDD and 3,016 on VSS and removed two arrays. No GDS made with it has
+filled 1,438 gaps on VDD and 1,508 on VSS and removed two arrays. The
+gaps outnumber the markers because a via's landing and the via's own Metal5 box each bridge
+the same gap, over slightly different widths. No GDS made with it has
 been through the DRC yet. The record check failed because ``runs/signoff.csv`` holds no
 figures yet.
 

@@ -6,6 +6,9 @@ source $script_dir/load.tcl
 # A rail's stacked via lands on Metal5 0.18 um from the Metal5 strap of the same net above it,
 # closer than the layer's spacing (M5.b), because the straps sit 0.7 um lower than the grid
 # intends. Each such gap between two shapes of one supply net is filled.
+proc via_master { via } {
+  return [expr { [$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia] }]
+}
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set min_space [$metal5 getSpacing]
 foreach net_name {VDD VSS} {
@@ -15,8 +18,7 @@ foreach net_name {VDD VSS} {
     foreach shape [$swire getWires] {
       if { [$shape isVia] } {
         lassign [$shape getViaXY] x y
-        set master [expr { [$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia] }]
-        foreach via_box [$master getBoxes] {
+        foreach via_box [[via_master $shape] getBoxes] {
           if { [$via_box getTechLayer] eq $metal5 } {
             lappend boxes [list [expr { $x + [$via_box xMin] }] [expr { $y + [$via_box yMin] }] \
               [expr { $x + [$via_box xMax] }] [expr { $y + [$via_box yMax] }]]
@@ -32,7 +34,7 @@ foreach net_name {VDD VSS} {
     dict lappend by_bottom [expr { [lindex $box 1] / $dbu }] $box
   }
   set bridge_wire [odb::dbSWire_create $net ROUTED]
-  set bridges 0
+  set bridges [dict create]
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
     foreach key [list [expr { $y2 / $dbu }] [expr { $y2 / $dbu + 1 }]] {
@@ -44,14 +46,15 @@ foreach net_name {VDD VSS} {
         set gap [expr { $oy1 - $y2 }]
         set left [expr { max($x1, $ox1) }]
         set right [expr { min($x2, $ox2) }]
-        if { $gap > 0 && $gap < $min_space && $right > $left } {
+        if { $gap > 0 && $gap < $min_space && $right > $left
+             && ![dict exists $bridges [list $left $y2 $right $oy1]] } {
           odb::dbSBox_create $bridge_wire $metal5 $left $y2 $right $oy1 STRIPE
-          incr bridges
+          dict set bridges [list $left $y2 $right $oy1] 1
         }
       }
     }
   }
-  utl::info FLW 902 "$bridges Metal5 gaps on $net_name filled"
+  utl::info FLW 902 "[dict size $bridges] Metal5 gaps on $net_name filled"
 }
 
 # overlapping via arrays
@@ -59,9 +62,6 @@ foreach net_name {VDD VSS} {
 # one net over each other at different pitches, and their cuts merge into shapes of the wrong
 # size (TV2.a, TV2.b). The smaller array goes, since the metal above and below is joined.
 set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
-proc via_master { via } {
-  return [expr { [$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia] }]
-}
 foreach net_name {VDD VSS} {
   set vias {}
   foreach swire [[$block findNet $net_name] getSWires] {
