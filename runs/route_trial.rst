@@ -67,6 +67,21 @@ density still misses the kit's limits:
    [fill]  227 s  after Metal1: 48.46%, windows 39.8% at (800,800;1600,1600) to 54.0% at (0,0;800,800)
    [fill]  227 s  after Metal2: 36.06%, windows 27.4% at (800,400;1600,1200) to 46.1% at (1600,1850;2400,2650)
 
+Logic groups on the global-route netlist
+----------------------------------------
+
+Before routing ended, ``signoff run --only size,equiv,rtl,structure,crossings,gatesim`` ran on
+this run's global-route database. Size, structure, equiv, rtl and crossings passed. Gatesim
+failed 12 of 24 items, every run of the final netlist from one random start:
+
+.. code-block:: text
+
+   fail final/test=workload: fails from seed3: BENCH FAIL at 0.000 ns: channel 7: byte 95 where none may be sent
+
+A ``tx_clk`` edge at time 0, before reset, met a random ``tx_valid``, and the testbench's byte
+monitor judged it. The monitor now waits for reset as the other output checks do (commit
+46fded8), and gatesim then passed 24 of 24 on the same netlist.
+
 Sign-off on the trial database
 ------------------------------
 

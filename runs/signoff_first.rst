@@ -3,9 +3,9 @@ First whole sign-off run
 
 The second full run took the trial run's placement (``route_trial``, RTL of commit 8e87412)
 through the new clock tree of commit ab1b118 (``cts_branches``), global and detailed routing,
-the repair on the extracted routing with the output pads left out (commit 1a1e388 and its
-successors up to d21c065's version of ``routed_repair.tcl``), the finish stage of commit
-ab1b118 and the fill of commit 82a0b0e, with eight threads. ``signoff run
+the repair on the extracted routing with the output bus and ``jtag_tdo`` left out (the
+``routed_repair.tcl`` of commit 1efcbb9), the finish stage of commit ab1b118 and the fill of
+commit 82a0b0e, with eight threads. ``signoff run
 signoff/granville.toml`` then ran every group on its GDS, and the project's own checks ran on
 its database (``make scan-shift``, ``make bist-netlist``, ``make check-layout`` with
 ``ODB=build/granville/final.odb``, and ``make xcheck``).

@@ -37,19 +37,23 @@ changes need a reason from a report, a review or a failing test.
 any part failed. It has not yet run as one command from a clean checkout; the run of record
 ran the same parts one after another on one database.
 
-| target | specification | measured | run |
+The run `signoff_first` is the RTL of commit 8e87412 placed by the trial run, with the clock
+tree and finish stage of ab1b118, the routed repair of 1efcbb9 and the fill of 82a0b0e. The bench, coverage and
+mutant figures are from the frozen RTL of afc3b22, in the clean-clone CI run at 82a0b0e.
+
+| target | specification | measured | run and commit |
 |---|---|---|---|
-| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `signoff --only bench`, `test=workload` |
-| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | -0.42 ns setup on `clk` at 24 byte assembler endpoints (listed miss) | `runs/signoff_first.rst` |
-| JTAG TDO | 40% of TCK | -1.98 ns at the slow corner, pad-bound (listed miss); met at typical and fast | `runs/signoff_first.rst` |
-| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist | `test=mbist`, `make bist-netlist` |
-| logic cells | about 31,000 | 30,539 (sign-off's count, buffers and ties aside) | `runs/signoff_first.rst` |
-| utilization | 52% (cells and SRAMs over core less keep-out) | 54.7% on the trial 1930 um core (command's `utilisation_pct` 59.2%); 52% needs a 1980 um core, 2700 um die | `runs/signoff_first.rst` |
-| scan chains | eight, lengths within 2% | eight of 764 to 765 flops (0.13% apart), five lockup latches, every tail on a rising edge; shift passes on the final netlist | `runs/signoff_first.rst` |
-| hold buffers | under 8% of cell area | 0.58% (274 delay cells, 4,474 um2) | `runs/signoff_first.rst` |
-| static IR drop | 1.6% per rail at the workload's power | 0.59% (7.07 mV) at 137.3 mW | `runs/signoff_first.rst` |
-| DRC, LVS | the kit's decks, no waiver | LVS passes; DRC 1,498 markers in the grid (M5.b, TV2, TM2.b), density passes (listed misses) | `runs/signoff_first.rst` |
-| testbench | self-checking, against the model | 12 runs pass; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `signoff --only bench,coverage,mutants` |
+| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `signoff --only bench`, `test=workload`, afc3b22 |
+| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | -0.42 ns setup on `clk` at 24 byte assembler endpoints (listed miss) | `runs/signoff_first.rst`, 8e87412 RTL |
+| JTAG TDO | 40% of TCK | -1.98 ns at the slow corner, pad-bound (listed miss); met at typical and fast | `runs/signoff_first.rst`, 8e87412 RTL |
+| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist | `test=mbist` at afc3b22, `make bist-netlist` in `signoff_first` |
+| logic cells | about 31,000 | 30,539 (sign-off's count, buffers and ties aside) | `runs/signoff_first.rst`, 8e87412 RTL |
+| utilization | 52% (cells and SRAMs over core less keep-out) | 54.7% on the trial 1930 um core (command's `utilisation_pct` 59.2%); 52% needs a 1980 um core, 2700 um die | `runs/signoff_first.rst`, 8e87412 RTL |
+| scan chains | eight, lengths within 2% | eight of 764 to 765 flops (0.13% apart), five lockup latches, every tail on a rising edge; shift passes on the final netlist | `runs/signoff_first.rst`, 8e87412 RTL |
+| hold buffers | under 8% of cell area | 0.58% (274 delay cells, 4,474 um2) | `runs/signoff_first.rst`, 8e87412 RTL |
+| static IR drop | 1.6% per rail at the workload's power | 0.59% (7.07 mV) at 137.3 mW | `runs/signoff_first.rst`, 8e87412 RTL |
+| DRC, LVS | the kit's decks, no waiver | LVS passes; DRC 1,498 markers in the grid (M5.b, TV2, TM2.b), density passes (listed misses) | `runs/signoff_first.rst`, 8e87412 RTL |
+| testbench | self-checking, against the model | 12 runs pass; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `signoff --only bench,coverage,mutants`, afc3b22 |
 
 Three mutants of all modules and three of the control logic survive. Each changes a register
 that is reloaded, or a path that is used, only where no pin can show the difference (the
