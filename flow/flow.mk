@@ -109,7 +109,7 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/route.settings 
     $(addprefix $(FLOW_SCRIPTS)/,route.tcl detailed_route.tcl report.tcl)
 	$(call run_stage,7_route,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)
 
-$(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/7_route.odb $(addprefix $(FLOW_SCRIPTS)/,routed_repair.tcl detailed_route.tcl \
+$(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/7_route.odb $(addprefix $(FLOW_SCRIPTS)/,routed_repair.tcl electrical.tcl detailed_route.tcl \
     report.tcl)
 	$(call run_stage,7_repair,$(OPENROAD) $(FLOW_SCRIPTS)/routed_repair.tcl)
 

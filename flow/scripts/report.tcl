@@ -31,7 +31,9 @@ proc report_stage { stage } {
     cell_area_um2 [format %.0f $cell_area] \
     hold_buffers $hold_count \
     hold_buffer_area_um2 [format %.0f $hold_area] \
-    hold_buffer_share_pct [format %.2f [expr { 100.0 * $hold_area / $cell_area }]]]
+    hold_buffer_share_pct [format %.2f [expr { 100.0 * $hold_area / $cell_area }]] \
+    max_slew_violations [sta::max_slew_violation_count] \
+    max_capacitance_violations [sta::max_capacitance_violation_count]]
 
   set report [open $flow_build/${stage}_figures.txt w]
   foreach {name value} $figures {

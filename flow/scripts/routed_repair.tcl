@@ -14,7 +14,7 @@ report_stage 7_route_extracted
 # then mends only the nets that changed.
 set locations [dict create]
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
@@ -24,6 +24,27 @@ global_route -start_incremental
 # global route to a pin), jtag_tdo is bound by its pad, and with both corners loaded the
 # forwarded tx_* outputs show setup misses that one corner at a time does not.
 set pad_outputs [get_ports {tx_* jtag_tdo}]
+
+# slew and capacitance on the extracted routing
+# Sign-off of the first routed run found 102 pins over their slew limit and 19 over their
+# capacitance limit, on survivor-memory nets driven by placement buffers and at the SRAMs'
+# address pins (runs/signoff_first.rst). The nets from the pads to the ports carry the board
+# load, far beyond the pads' Liberty limits, and are held: a buffer there would stand between
+# a pad and its bond pad.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getNet] ne "NULL" && ![[$bterm getNet] isDoNotTouch] } {
+    lappend port_nets [$bterm getNet]
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+repair_design -slew_margin 10 -cap_margin 10
+source $script_dir/electrical.tcl
+utl::info FLW 753 "[llength [repair_electrical repair_slew]] cells added or swapped for slew and capacitance"
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+
 set_false_path -to $pad_outputs
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -33,7 +54,8 @@ detailed_placement
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $locations $name] || [dict get $locations $name] ne [$inst getLocation] } {
+  if { ![dict exists $locations $name]
+       || [dict get $locations $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && ![$net isSpecial] } {
