@@ -138,6 +138,11 @@ if {$sdc_mode eq "shift"} {
   if {[llength $functional_pins]} {
     set_false_path -hold -from [all_registers -edge_triggered] -to $functional_pins
   }
+
+  # The tester measures the output bus in capture cycles only and masks it while the chains
+  # shift, because the bus then follows the EXTEST select register as it shifts through its
+  # chain. Capture mode times the bus against the same strobe.
+  set_false_path -to $tx_outputs
 } elseif {$sdc_mode in {func bist}} {
   # The setup and hold arcs of the scan flop's SCD pin do not depend on SCE, so case analysis
   # on test_scan_en leaves the chain heads and every hop along a chain timed, across domains
