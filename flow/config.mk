@@ -132,6 +132,12 @@ export HANDOFF_CORNERS = slow typ fast
 export DIODE_CELL = sg13g2_antennanp
 export DETAILED_ROUTE_END_ITERATION = 64
 export ANTENNA_RATIO_MARGIN = 10
+
+# ECO on the routed database
+# The routed repair met its 0.05 ns setup margin with estimates on the nets it changed, and
+# the extracted routing then read up to 0.09 ns less. The second round aims above that.
+export ECO_SETUP_SLACK_MARGIN = 0.15
+export ECO_HOLD_SLACK_MARGIN = 0.06
 # Plain fill cells only. Decap cells break Metal1 spacing (M1.b) in the kit's deck.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export FILL_CONFIG = $(PLATFORM_DIR)/fill.json

@@ -23,6 +23,7 @@ CTS_SETTINGS = CORNERS FORWARDED_OUTPUTS SLOW_LIB_FILES FAST_LIB_FILES CTS_CLUST
   HOLD_SLACK_MARGIN
 GRT_SETTINGS = DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS
 ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION
+ECO_SETTINGS = ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN
 
 define settings_rule
 $(FLOW_BUILD)/$(1).settings: FORCE
@@ -36,6 +37,7 @@ $(eval $(call settings_rule,place,$(PLACE_SETTINGS)))
 $(eval $(call settings_rule,cts,$(CTS_SETTINGS)))
 $(eval $(call settings_rule,grt,$(GRT_SETTINGS)))
 $(eval $(call settings_rule,route,$(ROUTE_SETTINGS)))
+$(eval $(call settings_rule,eco,$(ECO_SETTINGS)))
 
 define newline
 
@@ -55,7 +57,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: synth floorplan pdn place cts grt route finish gds handoff ir flow-clean FORCE
+.PHONY: synth floorplan pdn place cts grt route eco finish gds handoff ir flow-clean FORCE
 
 PLACED_ODB = $(FLOW_BUILD)/4_place.odb
 
@@ -113,8 +115,16 @@ $(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/7_route.odb $(addprefix $(FLOW_SCRIPTS
     report.tcl)
 	$(call run_stage,7_repair,$(OPENROAD) $(FLOW_SCRIPTS)/routed_repair.tcl)
 
+# ECO: the same repair once more, on the repaired database, with wider margins
+eco: $(FLOW_BUILD)/7_eco.odb
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_repair.odb $(FLOW_BUILD)/eco.settings \
+    $(addprefix $(FLOW_SCRIPTS)/,routed_repair.tcl electrical.tcl detailed_route.tcl report.tcl)
+	$(call run_stage,7_eco,env REPAIR_INPUT=7_repair REPAIR_OUTPUT=7_eco REPAIR_PREFIX=eco_slew \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/routed_repair.tcl)
+
 finish: $(FLOW_BUILD)/8_final.odb
-$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_repair.odb $(FLOW_SCRIPTS)/finish.tcl
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco.odb $(FLOW_SCRIPTS)/finish.tcl
 	$(call run_stage,8_finish,$(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl)
 
 # layout stream
@@ -188,7 +198,7 @@ handoff: $(SIGNOFF_BUILD)/final.gds $(FLOW_SCRIPTS)/handoff.tcl
 	  $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call run_stage,9_handoff_$(corner),env HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_PART="corner $(corner)" $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)$(newline)\
-	cp $(FLOW_BUILD)/7_repair.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef$(newline))
+	cp $(FLOW_BUILD)/7_eco.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef$(newline))
 	$(foreach mode,$(SDC_MODES),$(call run_stage,9_handoff_$(mode),env HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_PART="mode $(mode)" $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)$(newline))
 

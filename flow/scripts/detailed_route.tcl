@@ -1,5 +1,25 @@
 # detailed route, antenna repair and extraction, shared by the route and repair stages
 
+# corner parasitics
+# The kit's extraction rules are nominal. Sign-off scales capacitance by 1.12 at the slow
+# corner and by 0.88 at the fast one through the SPEF's C_UNIT, and the flow reads copies
+# scaled alike.
+proc read_corner_spefs { spef } {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach { corner scale } { slow 1.12 fast 0.88 } {
+    set scaled [file rootname $spef]_$corner.spef
+    if { [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled_text] != 1 } {
+      utl::error FLW 705 "no C_UNIT line of 1 PF in $spef"
+    }
+    set file [open $scaled w]
+    puts -nonewline $file $scaled_text
+    close $file
+    read_spef -corner $corner $scaled
+  }
+}
+
 proc route { stage pass } {
   global flow_build
   detailed_route -output_drc $flow_build/${stage}_drc_$pass.rpt \
@@ -34,6 +54,6 @@ proc route_and_extract { stage } {
   # The extraction annotates one corner only, so the file is read back for both.
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $flow_build/$stage.spef
-  read_spef $flow_build/$stage.spef
+  read_corner_spefs $flow_build/$stage.spef
   report_stage $stage
 }

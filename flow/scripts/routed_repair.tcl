@@ -1,12 +1,18 @@
-set stage_input 7_route.odb
+# The ECO stage runs this repair a second time on the repaired database, with its own margins.
+set input_stage [expr { [info exists ::env(REPAIR_INPUT)] ? $::env(REPAIR_INPUT) : "7_route" }]
+set output_stage [expr { [info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "7_repair" }]
+set buffer_prefix [expr { [info exists ::env(REPAIR_PREFIX)] ? $::env(REPAIR_PREFIX) : "repair_slew" }]
+set stage_input $input_stage.odb
 set corners $::env(CORNERS)
 set ::clock_tree_built 1
 set script_dir [file dirname [info script]]
 source $script_dir/load.tcl
 source $script_dir/report.tcl
 set_propagated_clock [all_clocks]
-read_spef $flow_build/7_route.spef
-report_stage 7_route_extracted
+source $script_dir/detailed_route.tcl
+source $script_dir/electrical.tcl
+read_corner_spefs $flow_build/$input_stage.spef
+report_stage ${input_stage}_extracted
 
 # repair on the extracted routing
 # Global-route parasitics leave the SRAM branch later and the byte assembler's paths faster
@@ -28,9 +34,11 @@ set pad_outputs [get_ports {tx_* jtag_tdo}]
 # slew and capacitance on the extracted routing
 # Sign-off of the first routed run found 102 pins over their slew limit and 19 over their
 # capacitance limit, on survivor-memory nets driven by placement buffers and at the SRAMs'
-# address pins (runs/signoff_first.rst). The nets from the pads to the ports carry the board
-# load, far beyond the pads' Liberty limits, and are held: a buffer there would stand between
-# a pad and its bond pad.
+# address pins (runs/signoff_first.rst). repair_design is not used here, because it judges
+# the nets it changes by wire load, and its fanout buffers (sg13g2_buf_1 into 400 fF) cost
+# an input path 1.1 ns. The nets from the pads to the ports carry the board load, far beyond
+# the pads' Liberty limits, and are held: a buffer there would stand between a pad and its
+# bond pad.
 set port_nets {}
 foreach bterm [$block getBTerms] {
   if { [$bterm getNet] ne "NULL" && ![[$bterm getNet] isDoNotTouch] } {
@@ -38,9 +46,7 @@ foreach bterm [$block getBTerms] {
     [$bterm getNet] setDoNotTouch 1
   }
 }
-repair_design -slew_margin 10 -cap_margin 10
-source $script_dir/electrical.tcl
-utl::info FLW 753 "[llength [repair_electrical repair_slew]] cells added or swapped for slew and capacitance"
+utl::info FLW 753 "[llength [repair_electrical $buffer_prefix]] cells added or swapped for slew and capacitance"
 foreach net $port_nets {
   $net setDoNotTouch 0
 }
@@ -74,5 +80,4 @@ global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-source $script_dir/detailed_route.tcl
-route_and_extract 7_repair
+route_and_extract $output_stage

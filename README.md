@@ -86,7 +86,7 @@ database, and the project's floorplan and scan check.
 | `make bench` | lock, design and bench checks |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in `build/flow` |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, routing layers |
-| `make cts`, `make route`, `make gds`, `make handoff` | the back-end stages and the hand-off views in `build/handoff` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds`, `make handoff` | the back-end stages (the ECO is a second repair round on the routed database) and the hand-off views in `build/handoff` |
 | `make scan-shift`, `make bist-netlist`, `make check-layout` | the project's own checks on a database or netlist (`ODB=`, `NETLIST=`) |
 | `make signoff` | the whole sign-off run on the final GDS and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
