@@ -212,9 +212,8 @@ through the design as built and is fixed as shown.
      - Capture pulses one domain at a time, a pattern rule for test engineering. After a
        domain crossing a chain segment starts with a rising-edge flop, and falling-edge flops
        sit behind a latch on their own clock (Scan).
-     - the project's chain check and the scan shift simulation, both passing on the placed
-       netlist. Chain 0 still ends on the falling-edge ``tx_clk`` divider, which breaks the
-       rule at the tail and is in the pending list (``test_so[0]`` in shift)
+     - the project's chain check and the scan shift simulation, both passing on the final
+       netlist of ``runs/signoff_freeze.rst``, where every chain ends on a rising-edge flop
    * - 5
      - On the comb path the precoder state follows the decisions, so one comb-path error
        inverts it, and the first direct-path bits after a switch come out inverted.
@@ -225,6 +224,6 @@ through the design as built and is fixed as shown.
      - model test, ``test=switch``
 
 The testbench runs named here pass on the RTL, and the model tests pass. The chain check, the
-scan shift simulation and MBIST through the TAP pass on the placed netlist. Timing rows rest on
-placed and trial clock-tree databases until the routed chip is signed off, and the runs record
-gives their figures.
+scan shift simulation and MBIST through the TAP pass on the final netlist. Timing rows rest on
+the routed sign-off run of the frozen RTL (``runs/signoff_freeze.rst``), which gives their
+figures.

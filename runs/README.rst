@@ -26,8 +26,12 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``cts_branches``       clock tree     -2.038 tdo -3.220    +0.030    n/a      n/a       769,692
 ``signoff_first``      global route   -2.083 tdo -4.901    -0.026    0        not run   775,175
 ``signoff_first``      routed repair  -1.966 tdo -2.645    -2.126 tx 0        0         775,656
-``signoff_first``      sign-off       -1.976 tdo see record -0.016   n/a      1,498     776,860
-``signoff_first``      frozen RTL     -2.084 tdo -3.542    +0.022    0        not run   774,072
+``signoff_first``      sign-off       -1.976 tdo in record  -0.016   n/a      1,498     776,860
+``signoff_freeze``     global route   -2.084 tdo -3.542    +0.022    0        not run   774,072
+``signoff_freeze``     detailed route -1.970 tdo -3.297    -0.082    0        0         774,072
+``signoff_freeze``     routed repair  -1.980 tdo -3.371    -2.806 tx 0        0         774,861
+``signoff_freeze``     ECO            -1.980 tdo -2.462    -2.806 tx 0        0         775,407
+``signoff_freeze``     sign-off       -1.980 tdo in record  +0.056   n/a      0         776,817
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
@@ -52,5 +56,11 @@ main deck's markers without the kit's bond-pad markers, which sign-off notes and
 The ``cts_branches`` and ``signoff_first`` rows are one run from that placement with the new
 clock tree; its hold figure after the repair is the flow's two-corner view of the forwarded
 ``tx_*`` outputs, which sign-off, one corner at a time, does not find. RTL freeze is at commit
-afc3b22, whose only change after these runs is the byte assembler's one-hot state read. The
-last row is that RTL at global route, in a run stopped during detailed routing.
+afc3b22, whose only change after these runs is the byte assembler's one-hot state read.
+
+The ``signoff_freeze`` rows are the frozen RTL, whose global route came from a run stopped in
+detailed routing and was carried on with the scripts of commits f0b1cf5 to 01729e5. From the
+routed repair on, the flow reads its SPEF with sign-off's corner scaling of capacitance
+(1.12 slow, 0.88 fast); the routed-repair row is the second repair of the record, after the
+first one's GDS failed sign-off. In sign-off the ``clk`` group meets setup by 0.5 ps, and
+the worst setup is ``jtag_tdo``; hold is the fast corner's worst over all modes.

@@ -1,8 +1,8 @@
 # slew and capacitance repair on extracted routing
 # repair_design judges a net by the resizer's own estimate, which on this die reads the long
 # nets to the SRAMs' bottom-edge pins as clean while their extracted slews reach 0.8 ns
-# against the SRAM inputs' 0.595 ns (26 misses estimated, 95 extracted, on the database of
-# runs/signoff_first.rst). This repair works from the timer's own list, on the parasitics
+# against the SRAM inputs' 0.595 ns (26 misses estimated, 95 extracted, on a routed database
+# of the RTL before freeze). This repair works from the timer's own list, on the parasitics
 # loaded:
 # - an SRAM input over its slew limit gets a buffer of its own beside it, so that the long
 #   wire ends at a standard-cell input, whose limit is 2.5 ns;

@@ -11,49 +11,52 @@ eleven 256x32 two-port SRAMs and a north-east keep-out for the process monitor.
 ![routed chip](doc/granville_routed.png)
 
 The routed chip (2650 um die), drawn by `flow/scripts/layout_image.py` from the final
-database of the run `signoff_first`: SRAMs in yellow, the process monitor's keep-out in pink,
+database of the run `signoff_freeze`: SRAMs in yellow, the process monitor's keep-out in pink,
 signal pads in green (inputs) and blue (outputs), supply pads in red.
 
 ## Status
 
-The chip is not signed off. Every sign-off group and the project's own checks ran on the
-routed, filled GDS of the run `signoff_first` (`runs/signoff_first.rst`). What fails there
-stands in `signoff/pending` with its figure: `clk` setup at the byte assembler's state read,
-`jtag_tdo` setup (bound by its pad), a 16 ps hold miss at one DDR capture register, the
-`tx_*` outputs against the tester's strobe in shift mode, the boundary update registers'
-`jtag_tck` skew in shift and capture, slew and capacitance at SRAM and survivor-memory pins,
-1,498 DRC markers in the power grid, a monitor net on Metal5 inside the keep-out, and the
-record of figures, which has not been made yet. LVS, density, IR drop, power, equivalence, the
-netlist simulations and the crossings pass. The design is one flat sign-off level, so no
-separate flat-timing script is needed.
+The chip is not signed off. The frozen RTL (commit afc3b22) has been routed, filled and run
+through every sign-off group and the project's own checks, as one `make signoff`, in the run
+`signoff_freeze` (`runs/signoff_freeze.rst`), and the verdict is SIGNOFF OPEN: everything that
+fails is on the pending list. Setup and hold are met in all four modes at
+every corner, the core clock by 0.5 ps at the slow corner, and DRC, LVS, density, antennas,
+IR drop, power, equivalence, the netlist simulations and the crossings pass. Three items stay
+open in `signoff/pending`, each with its figure and cause:
 
-RTL freeze is declared at commit afc3b22. Its one change after `signoff_first`, a one-hot
-select for the byte assembler's state read, answers that run's setup miss. The RTL at freeze
-has been simulated, synthesised and placed, and routed only up to global route (`clk` -0.02 ns
-in the flow's view); it has not yet been through detailed routing and sign-off. Later RTL
-changes need a reason from a report, a review or a failing test.
+- `jtag_tdo` misses 40% of TCK by 1.98 ns at the slow corner in func and bist. The tri-state
+  pad alone takes 4.70 ns into the 10 pF board load, so no layout closes it; it meets at
+  typical and fast.
+- The `jtag_tdo` pad's outside pin carries 10.25 pF, the board's 10 pF and its own 0.25 pF,
+  where the pad's delay tables end at 10 pF.
+- In capture mode at the slow corner, the falling-edge boundary update registers sit 1.31 ns
+  after the mean `jtag_tck` arrival of the port registers, against 1.2 ns.
+
+The design is one flat sign-off level, so no separate flat-timing script is needed.
+
+RTL freeze is declared at commit afc3b22. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 `make signoff` runs the sign-off command and the project's scripts and fails at the end if
-any part failed. It has not yet run as one command from a clean checkout; the run of record
-ran the same parts one after another on one database.
-
-The run `signoff_first` is the RTL of commit 8e87412 placed by the trial run, with the clock
-tree and finish stage of ab1b118, the routed repair of 1efcbb9 and the fill of 82a0b0e. The bench, coverage and
-mutant figures are from the frozen RTL of afc3b22, in the clean-clone CI run at 82a0b0e.
+any part failed. In `signoff_freeze` it ran on stages from detailed routing on, over the
+global-route database of an earlier run of the same commit, whose scripts and settings have
+not changed since; a run of the whole flow from a clean checkout has not been made on the
+frozen RTL. The bench, coverage and mutant figures are from the same sign-off run.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `signoff --only bench`, `test=workload`, afc3b22 |
-| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | -0.42 ns setup on `clk` at 24 byte assembler endpoints (listed miss) | `runs/signoff_first.rst`, 8e87412 RTL |
-| JTAG TDO | 40% of TCK | -1.98 ns at the slow corner, pad-bound (listed miss); met at typical and fast | `runs/signoff_first.rst`, 8e87412 RTL |
-| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist | `test=mbist` at afc3b22, `make bist-netlist` in `signoff_first` |
-| logic cells | about 31,000 | 30,539 (sign-off's count, buffers and ties aside) | `runs/signoff_first.rst`, 8e87412 RTL |
-| utilization | 52% (cells and SRAMs over core less keep-out) | 54.7% on the trial 1930 um core (command's `utilisation_pct` 59.2%); 52% needs a 1980 um core, 2700 um die | `runs/signoff_first.rst`, 8e87412 RTL |
-| scan chains | eight, lengths within 2% | eight of 764 to 765 flops (0.13% apart), five lockup latches, every tail on a rising edge; shift passes on the final netlist | `runs/signoff_first.rst`, 8e87412 RTL |
-| hold buffers | under 8% of cell area | 0.58% (274 delay cells, 4,474 um2) | `runs/signoff_first.rst`, 8e87412 RTL |
-| static IR drop | 1.6% per rail at the workload's power | 0.59% (7.07 mV) at 137.3 mW | `runs/signoff_first.rst`, 8e87412 RTL |
-| DRC, LVS | the kit's decks, no waiver | LVS passes; DRC 1,498 markers in the grid (M5.b, TV2, TM2.b), density passes (listed misses) | `runs/signoff_first.rst`, 8e87412 RTL |
-| testbench | self-checking, against the model | 12 runs pass; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `signoff --only bench,coverage,mutants`, afc3b22 |
+| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `runs/signoff_freeze.rst`, afc3b22 RTL |
+| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.0005 ns setup on `clk` (`tx_data[0]`); hold +0.056 ns at fast | `runs/signoff_freeze.rst`, afc3b22 RTL, flow of 01729e5 |
+| modes | func, shift, capture, bist closed | setup and hold met in all four at every corner, `jtag_tdo` aside | `runs/signoff_freeze.rst` |
+| JTAG TDO | 40% of TCK | -1.98 ns at the slow corner, pad-bound (listed miss); met at typical and fast | `runs/signoff_freeze.rst` |
+| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist | `runs/signoff_freeze.rst`, `make bist-netlist` |
+| logic cells | about 31,000 | 30,126 (sign-off's count, buffers and ties aside) | `runs/signoff_freeze.rst` |
+| utilization | 52% (cells and SRAMs over core less keep-out) | 54.7% on the 1930 um core (command's `utilisation_pct` 59.2%); 52% needs a 1980 um core, 2700 um die | `runs/signoff_freeze.rst` |
+| scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `runs/signoff_freeze.rst` |
+| hold buffers | under 8% of cell area | 0.58% (276 delay cells, 4,507 um2) | `runs/signoff_freeze.rst` |
+| static IR drop | 1.6% per rail at the workload's power | 0.55% (6.60 mV) at 136.6 mW | `runs/signoff_freeze.rst` |
+| DRC, LVS | the kit's decks, no waiver | DRC clean (main deck and density; the extra rules are left out above 10,000 cells), LVS 27 of 27 | `runs/signoff_freeze.rst` |
+| testbench | self-checking, against the model | 17 bench items pass; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `runs/signoff_freeze.rst` |
 
 Three mutants of all modules and three of the control logic survive. Each changes a register
 that is reloaded, or a path that is used, only where no pin can show the difference (the
