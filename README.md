@@ -18,7 +18,8 @@ signal pads in green (inputs) and blue (outputs), supply pads in red.
 
 The chip is not signed off. The frozen RTL (commit afc3b22) has been routed, filled and run
 through every sign-off group and the project's own checks, as one `make signoff`, in the run
-`signoff_freeze` (`runs/signoff_freeze.rst`), and the verdict is SIGNOFF OPEN: everything that
+`signoff_freeze` (`runs/signoff_freeze.rst`). A second `signoff run` on the same GDS, once the
+pending rows under which nothing failed had been removed, gives SIGNOFF OPEN: everything that
 fails is on the pending list. Setup and hold are met in all four modes at
 every corner, the core clock by 0.5 ps at the slow corner, and DRC, LVS, density, antennas,
 IR drop, power, equivalence, the netlist simulations and the crossings pass. Three items stay
