@@ -134,8 +134,8 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export ANTENNA_RATIO_MARGIN = 10
 
 # ECO on the routed database
-# The routed repair met its 0.05 ns setup margin with estimates on the nets it changed, and
-# the extracted routing then read up to 0.09 ns less. The second round aims above that.
+# The routed repair judges the nets it changes by wire load. On the frozen RTL it reported
+# +0.06 ns where the extracted routing then read -0.32 ns, so the second round aims higher.
 export ECO_SETUP_SLACK_MARGIN = 0.15
 export ECO_HOLD_SLACK_MARGIN = 0.06
 # Plain fill cells only. Decap cells break Metal1 spacing (M1.b) in the kit's deck.

@@ -188,7 +188,8 @@ $(SIGNOFF_BUILD)/final.gds: $(FLOW_BUILD)/8_fill.gds $(FLOW_SCRIPTS)/layout_imag
 
 # hand-off views
 # Each Liberty model and each mode's SDC is written in a session of its own. The kit has one
-# extraction model, so every corner's SPEF is that one extraction.
+# extraction model; the slow and fast SPEF are its copies with capacitance scaled as sign-off
+# scales it, and the typical SPEF is the extraction itself.
 HANDOFF_DIR = $(PROJECT_HOME)/build/handoff
 handoff: $(SIGNOFF_BUILD)/final.gds $(FLOW_SCRIPTS)/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
@@ -198,7 +199,7 @@ handoff: $(SIGNOFF_BUILD)/final.gds $(FLOW_SCRIPTS)/handoff.tcl
 	  $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call run_stage,9_handoff_$(corner),env HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_PART="corner $(corner)" $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)$(newline)\
-	cp $(FLOW_BUILD)/7_eco.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef$(newline))
+	cp $(FLOW_BUILD)/7_eco$(if $(filter typ,$(corner)),,_$(corner)).spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef$(newline))
 	$(foreach mode,$(SDC_MODES),$(call run_stage,9_handoff_$(mode),env HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_PART="mode $(mode)" $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)$(newline))
 

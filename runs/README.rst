@@ -29,6 +29,8 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``signoff_first``      sign-off       -1.976 tdo in record  -0.016   n/a      1,498     776,860
 ``signoff_freeze``     global route   -2.084 tdo -3.542    +0.022    0        not run   774,072
 ``signoff_freeze``     detailed route -1.970 tdo -3.297    -0.082    0        0         774,072
+``signoff_freeze``     first repair   -1.969 tdo -4.061    -2.649 tx 0        0         774,818
+``signoff_freeze``     first sign-off -1.980 tdo in record  +0.025   n/a      0         776,244
 ``signoff_freeze``     routed repair  -1.980 tdo -3.371    -2.806 tx 0        0         774,861
 ``signoff_freeze``     ECO            -1.980 tdo -2.462    -2.806 tx 0        0         775,407
 ``signoff_freeze``     sign-off       -1.980 tdo in record  +0.056   n/a      0         776,817
@@ -61,6 +63,7 @@ afc3b22, whose only change after these runs is the byte assembler's one-hot stat
 The ``signoff_freeze`` rows are the frozen RTL, whose global route came from a run stopped in
 detailed routing and was carried on with the scripts of commits f0b1cf5 to 01729e5. From the
 routed repair on, the flow reads its SPEF with sign-off's corner scaling of capacitance
-(1.12 slow, 0.88 fast); the routed-repair row is the second repair of the record, after the
-first one's GDS failed sign-off. In sign-off the ``clk`` group meets setup by 0.5 ps, and
+(1.12 slow, 0.88 fast); the first repair read the nominal SPEF and ran ``repair_design``, and its
+GDS failed sign-off (``rx_sym[6]`` into the boundary register at -1.111 ns, 40 slew misses),
+which the routed-repair row, the second repair, answers. In sign-off the ``clk`` group meets setup by 0.5 ps, and
 the worst setup is ``jtag_tdo``; hold is the fast corner's worst over all modes.

@@ -9,8 +9,9 @@
 # - a driver over its slew or capacitance limit, or one whose standard-cell loads are over
 #   their slew limit, is swapped for a larger buffer, or, if it is a logic cell, gets a
 #   buffer after it.
-# Clock nets, pads and the nets from pads to ports are left alone, and each driver changes
-# once, since the list is read before any change. New buffers are named from the prefix given. The
+# Clock nets, pads and the nets from pads to ports are left alone: those carry the board
+# load, far beyond the pads' Liberty limits, and a buffer there would stand between a pad and
+# its bond pad. Each driver changes once, since the list is read before any change. New buffers are named from the prefix given. The
 # procedure returns the names of the instances it added or changed.
 
 proc electrical_violators {} {
@@ -59,7 +60,7 @@ proc repair_electrical { prefix } {
     set master [$inst getMaster]
     set net [$iterm getNet]
     if { $net eq "NULL" || [$master isPad] || [$master isBlock] && [$iterm isOutputSignal]
-         || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] } {
+         || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [llength [$net getBTerms]] } {
       continue
     }
     # a standard-cell input over its limit is its driver's affair

@@ -25,32 +25,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The output bus and jtag_tdo are left out of this repair, and timed again before the stage
-# reports. Repair on their nets near the pads stopped with RSZ-0074 (the resizer found no
-# global route to a pin), jtag_tdo is bound by its pad, and with both corners loaded the
-# forwarded tx_* outputs show setup misses that one corner at a time does not.
-set pad_outputs [get_ports {tx_* jtag_tdo}]
-
 # slew and capacitance on the extracted routing
 # Sign-off of the first routed run found 102 pins over their slew limit and 19 over their
 # capacitance limit, on survivor-memory nets driven by placement buffers and at the SRAMs'
 # address pins (runs/signoff_first.rst). repair_design is not used here, because it judges
 # the nets it changes by wire load, and its fanout buffers (sg13g2_buf_1 into 400 fF) cost
-# an input path 1.1 ns. The nets from the pads to the ports carry the board load, far beyond
-# the pads' Liberty limits, and are held: a buffer there would stand between a pad and its
-# bond pad.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  if { [$bterm getNet] ne "NULL" && ![[$bterm getNet] isDoNotTouch] } {
-    lappend port_nets [$bterm getNet]
-    [$bterm getNet] setDoNotTouch 1
-  }
-}
+# an input path 1.1 ns.
 utl::info FLW 753 "[llength [repair_electrical $buffer_prefix]] cells added or swapped for slew and capacitance"
-foreach net $port_nets {
-  $net setDoNotTouch 0
-}
 
+# The output bus and jtag_tdo are left out of this repair, and timed again before the stage
+# reports. Repair on their nets near the pads stopped with RSZ-0074 (the resizer found no
+# global route to a pin), jtag_tdo is bound by its pad, and with both corners loaded the
+# forwarded tx_* outputs show setup misses that one corner at a time does not.
+set pad_outputs [get_ports {tx_* jtag_tdo}]
 set_false_path -to $pad_outputs
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -46,18 +46,18 @@ frozen RTL. The bench, coverage and mutant figures are from the same sign-off ru
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `runs/signoff_freeze.rst`, afc3b22 RTL |
+| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
 | core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.0005 ns setup on `clk` (`tx_data[0]`); hold +0.056 ns at fast | `runs/signoff_freeze.rst`, afc3b22 RTL, flow of 01729e5 |
-| modes | func, shift, capture, bist closed | setup and hold met in all four at every corner, `jtag_tdo` aside | `runs/signoff_freeze.rst` |
-| JTAG TDO | 40% of TCK | -1.98 ns at the slow corner, pad-bound (listed miss); met at typical and fast | `runs/signoff_freeze.rst` |
-| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist | `runs/signoff_freeze.rst`, `make bist-netlist` |
-| logic cells | about 31,000 | 30,126 (sign-off's count, buffers and ties aside) | `runs/signoff_freeze.rst` |
-| utilization | 52% (cells and SRAMs over core less keep-out) | 54.7% on the 1930 um core (command's `utilisation_pct` 59.2%); 52% needs a 1980 um core, 2700 um die | `runs/signoff_freeze.rst` |
-| scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `runs/signoff_freeze.rst` |
-| hold buffers | under 8% of cell area | 0.58% (276 delay cells, 4,507 um2) | `runs/signoff_freeze.rst` |
-| static IR drop | 1.6% per rail at the workload's power | 0.55% (6.60 mV) at 136.6 mW | `runs/signoff_freeze.rst` |
-| DRC, LVS | the kit's decks, no waiver | DRC clean (main deck and density; the extra rules are left out above 10,000 cells), LVS 27 of 27 | `runs/signoff_freeze.rst` |
-| testbench | self-checking, against the model | 17 bench items pass; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `runs/signoff_freeze.rst` |
+| modes | func, shift, capture, bist closed | setup and hold met in all four at every corner, `jtag_tdo` aside | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
+| JTAG TDO | 40% of TCK | -1.98 ns at the slow corner, pad-bound (listed miss); met at typical and fast | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
+| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5, `make bist-netlist` |
+| logic cells | about 31,000 | 30,126 (sign-off's count, buffers and ties aside) | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
+| utilization | 52% (cells and SRAMs over core less keep-out) | 54.7% on the 1930 um core (command's `utilisation_pct` 59.2%); 52% needs a 1980 um core, 2700 um die | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
+| scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
+| hold buffers | under 8% of cell area | 0.58% (276 delay cells, 4,507 um2) | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
+| static IR drop | 1.6% per rail at the workload's power | 0.55% (6.60 mV) at 136.6 mW | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
+| DRC, LVS | the kit's decks, no waiver | DRC clean (main deck and density; the extra rules are left out above 10,000 cells), LVS 27 of 27 | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
+| testbench | self-checking, against the model | 17 bench items pass; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
 
 Three mutants of all modules and three of the control logic survive. Each changes a register
 that is reloaded, or a path that is used, only where no pin can show the difference (the
