@@ -44,6 +44,9 @@ signoff: gds
 	$(MAKE) --no-print-directory bist-netlist ODB=build/granville/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-layout ODB=build/granville/final.odb || status=1; \
 	$(PYTHON) tb/xcheck/run_xcheck.py || status=1; \
+	{ $(MAKE) --no-print-directory -j 4 eco-timing && \
+	  $(PYTHON) scripts/flow_vs_signoff.py $(FLOW_BUILD) build/signoff/granville/report.json \
+	  > build/signoff/flow_vs_signoff.rst; } || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo every part passed || echo a part failed)"; \
 	exit $$status
 

@@ -70,14 +70,16 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_dfrbp_1 sg13g2_dfrbpq_2 \
 # Supply pads have no logical pins and carry (* keep *) in the RTL, or Yosys sweeps them.
 
 # floorplan
-# The trial core side is used until CORE_SIDE is set to "derived", which sizes the
-# core from the netlist's cell area at TARGET_UTILIZATION.
-export CORE_SIDE ?= 1930
+# The outline fixed at RTL freeze: the frozen RTL's 775,407 um2 of standard cells and
+# 1,058,933 um2 of SRAMs over the core less the keep-out give 52% on a 1980 um core and a
+# 2700 um die. "derived" sizes the core from the netlist's cell area at TARGET_UTILIZATION
+# instead. Channel centres and the spine scale from the 1930 um trial core.
+export CORE_SIDE ?= 1980
 export TRIAL_CORE_SIDE = 1930
 export TARGET_UTILIZATION = 52
-# The placed design is held to the target within this many points, and the outline is
-# resized when it drifts further.
-export UTILIZATION_TOLERANCE = 3
+# The specification's rule: the placed design is held to the target within one point either
+# side, and the outline is resized when it drifts further.
+export UTILIZATION_TOLERANCE = 1
 # Area that timing repair and the clock tree add to the scan netlist.
 export CELL_AREA_GROWTH = 1.18
 export KEEPOUT_FRACTION = 0.1
@@ -114,6 +116,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CORNERS = slow fast
 # outputs timed against the forwarded tx_clk
 export FORWARDED_OUTPUTS = tx_data* tx_erasure tx_tag* tx_seg_start tx_valid
+# Outputs that the timing repairs after routing leave alone: the forwarded clock and its bus,
+# which repair near the pads stopped with RSZ-0074 and which two corners loaded together show
+# missing where one corner at a time does not, and jtag_tdo, which its pad binds. The clock
+# tree stage builds these outputs' drivers itself (tx_clk divider, pad driver, TDO branch).
+export PAD_BOUND_OUTPUTS = tx_clk $(FORWARDED_OUTPUTS) jtag_tdo
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -138,6 +145,9 @@ export ANTENNA_RATIO_MARGIN = 10
 # +0.06 ns where the extracted routing then read -0.32 ns, so the second round aims higher.
 export ECO_SETUP_SLACK_MARGIN = 0.15
 export ECO_HOLD_SLACK_MARGIN = 0.06
+# Each ECO round ends in a new extraction; a second round runs only where the first leaves
+# setup or hold short on it.
+export ECO_ROUNDS = 2
 # Plain fill cells only. Decap cells break Metal1 spacing (M1.b) in the kit's deck.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export FILL_CONFIG = $(PLATFORM_DIR)/fill.json

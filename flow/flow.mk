@@ -23,7 +23,8 @@ CTS_SETTINGS = CORNERS FORWARDED_OUTPUTS SLOW_LIB_FILES FAST_LIB_FILES CTS_CLUST
   HOLD_SLACK_MARGIN
 GRT_SETTINGS = DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS
 ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION
-ECO_SETTINGS = ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN
+REPAIR_SETTINGS = PAD_BOUND_OUTPUTS
+ECO_SETTINGS = ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_ROUNDS
 
 define settings_rule
 $(FLOW_BUILD)/$(1).settings: FORCE
@@ -37,6 +38,7 @@ $(eval $(call settings_rule,place,$(PLACE_SETTINGS)))
 $(eval $(call settings_rule,cts,$(CTS_SETTINGS)))
 $(eval $(call settings_rule,grt,$(GRT_SETTINGS)))
 $(eval $(call settings_rule,route,$(ROUTE_SETTINGS)))
+$(eval $(call settings_rule,repair,$(REPAIR_SETTINGS)))
 $(eval $(call settings_rule,eco,$(ECO_SETTINGS)))
 
 define newline
@@ -103,25 +105,39 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.checked $(FLOW_BUILD)/cts.setting
 
 grt: $(FLOW_BUILD)/6_grt.odb
 $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/grt.settings \
-    $(addprefix $(FLOW_SCRIPTS)/,grt.tcl report.tcl)
+    $(addprefix $(FLOW_SCRIPTS)/,grt.tcl timed_stage.tcl report.tcl)
 	$(call run_stage,6_grt,$(OPENROAD) $(FLOW_SCRIPTS)/grt.tcl)
 
 route: $(FLOW_BUILD)/7_repair.odb
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/route.settings \
-    $(addprefix $(FLOW_SCRIPTS)/,route.tcl detailed_route.tcl report.tcl)
+    $(addprefix $(FLOW_SCRIPTS)/,route.tcl timed_stage.tcl detailed_route.tcl report.tcl)
 	$(call run_stage,7_route,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)
 
-$(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/7_route.odb $(addprefix $(FLOW_SCRIPTS)/,routed_repair.tcl electrical.tcl detailed_route.tcl \
-    report.tcl)
+$(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/repair.settings \
+    $(addprefix $(FLOW_SCRIPTS)/,routed_repair.tcl timed_stage.tcl electrical.tcl detailed_route.tcl report.tcl)
 	$(call run_stage,7_repair,$(OPENROAD) $(FLOW_SCRIPTS)/routed_repair.tcl)
 
 # ECO: the same repair once more, on the repaired database, with wider margins
 eco: $(FLOW_BUILD)/7_eco.odb
-$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_repair.odb $(FLOW_BUILD)/eco.settings \
-    $(addprefix $(FLOW_SCRIPTS)/,routed_repair.tcl electrical.tcl detailed_route.tcl report.tcl)
-	$(call run_stage,7_eco,env REPAIR_INPUT=7_repair REPAIR_OUTPUT=7_eco REPAIR_PREFIX=eco_slew \
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_repair.odb $(FLOW_BUILD)/eco.settings $(FLOW_BUILD)/repair.settings \
+    $(addprefix $(FLOW_SCRIPTS)/,routed_repair.tcl timed_stage.tcl electrical.tcl detailed_route.tcl report.tcl)
+	$(call run_stage,7_eco,env REPAIR_INPUT=7_repair REPAIR_OUTPUT=7_eco REPAIR_PREFIX=eco_slew REPAIR_ROUNDS=$(ECO_ROUNDS) \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/routed_repair.tcl)
+
+# The ECO database timed one mode and one corner at a time, as sign-off times it, for the run
+# record's table of the flow's last slack against sign-off's.
+TIMING_CORNERS = slow typ fast
+TIMING_FILES = $(foreach mode,$(SDC_MODES),$(foreach corner,$(TIMING_CORNERS),\
+  $(FLOW_BUILD)/7_eco_timing_$(mode)_$(corner).txt))
+.PHONY: eco-timing
+eco-timing: $(TIMING_FILES)
+$(FLOW_BUILD)/7_eco_timing_%.txt: $(FLOW_BUILD)/7_eco.odb $(FLOW_SCRIPTS)/mode_timing.tcl $(SDC_MODE_FILES)
+	@mkdir -p $(FLOW_LOGS)
+	env TIMING_STAGE=7_eco TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  openroad -no_init -no_splash -threads 2 -exit $(FLOW_SCRIPTS)/mode_timing.tcl \
+	  > $(FLOW_LOGS)/7_eco_timing_$*.log 2>&1
+	@test -s $@
 
 finish: $(FLOW_BUILD)/8_final.odb
 $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco.odb $(FLOW_SCRIPTS)/finish.tcl

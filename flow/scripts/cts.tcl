@@ -114,6 +114,17 @@ proc late_branch { name master clock_net sinks location } {
   return $root
 }
 
+# mean place of {x y pin} entries
+proc group_centre { entries } {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    set sum_x [expr { $sum_x + [lindex $entry 0] }]
+    set sum_y [expr { $sum_y + [lindex $entry 1] }]
+  }
+  return [list [expr { $sum_x / [llength $entries] }] [expr { $sum_y / [llength $entries] }]]
+}
+
 # SRAM clock branch
 # The 44 macro clock pins move to a branch of their own with its root buffer beside the clk
 # pad. The tree builder then builds that branch as a separate subtree.
@@ -155,7 +166,7 @@ $sram_root setPlacementStatus PLACED
 # TDO registers
 # TDO leaves on the falling edge of TCK, and the tri-state pad into the board's load takes
 # nearly all of the 40% budget. Its two registers are placed beside the TDO pad and, once the
-# tree is built, clocked from a branch of their own at the TCK pad.
+# tree is built, clocked straight from the TCK pad.
 set tdo_registers [concat [find_insts {*u_jtag_tap/tdo$_DFF_*}] [find_insts {*u_jtag_tap/tdo_enable$_DFF_*}]]
 if { [llength $tdo_registers] != 2 } {
   utl::error FLW 604 "expected the TDO and TDO enable registers, found [llength $tdo_registers]"
@@ -188,12 +199,68 @@ if { [llength [$leaf_net getITerms]] == 1 } {
 }
 
 # TDO branch
+# The TDO registers' own clock inverters hang straight on the TCK pad's output, beside the
+# register tree's driver. In the run signoff_freeze a sg13g2_buf_4 stood between them and
+# took 0.19 ns of the TDO budget (runs/tdo_attempts.rst).
 pad_driver u_pad_jtag_tck tck_tree_driver
-set tdo_sinks {}
-foreach inst $tdo_registers {
-  lappend tdo_sinks [tree_sink $inst]
+set tck_driver_net ""
+foreach iterm [[pad_net u_pad_jtag_tck] getITerms] {
+  if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_16" } {
+    set tck_driver_net [[[$iterm getInst] findITerm X] getNet]
+  }
 }
-late_branch tdo_clock_root sg13g2_buf_4 [pad_net u_pad_jtag_tck] $tdo_sinks [beside_pad u_pad_jtag_tck]
+if { $tck_driver_net eq "" } {
+  utl::error FLW 611 "no register tree driver on the jtag_tck pad"
+}
+set old_nets {}
+foreach inst $tdo_registers {
+  set sink [tree_sink $inst]
+  lappend old_nets [$sink getNet]
+  $sink disconnect
+  $sink connect [pad_net u_pad_jtag_tck]
+}
+foreach old_net [lsort -unique $old_nets] {
+  prune_tree $old_net
+}
+
+# boundary update branch
+# The boundary register's update stage takes the falling edge of TCK, which leaves the pad
+# about 1 ns after a rising one. Through the 16-level register tree these registers sat up to
+# 1.31 ns after the mean jtag_tck arrival of the port registers in capture mode, against
+# 1.2 ns (runs/signoff_freeze.rst). They hang instead on a branch from the TCK pad's driver: a
+# root buffer at their centre and, for each cluster within CLOCK_SINK_REACH, a buffer of its
+# own, so that the branch is three cells deep.
+set update_sinks {}
+foreach inst [find_insts {*u_boundary.update_stage*$_DFF*_N*}] {
+  set sink [tree_sink $inst]
+  lappend update_sinks [concat [pin_xy $sink] [list $sink]]
+}
+if { [llength $update_sinks] == 0 } {
+  utl::error FLW 612 "no falling-edge boundary update registers found"
+}
+set update_root [late_branch update_clock_root sg13g2_buf_16 $tck_driver_net {} [group_centre $update_sinks]]
+set update_root_net [[$update_root findITerm X] getNet]
+set reach [expr { $::env(CLOCK_SINK_REACH) * $dbu }]
+set group_index 0
+set rest [lsort -real -index 1 $update_sinks]
+while { [llength $rest] } {
+  lassign [lindex $rest 0] seed_x seed_y
+  set group {}
+  set left {}
+  foreach entry $rest {
+    lassign $entry x y
+    if { [llength $group] < $::env(CTS_CLUSTER_SIZE) && abs($x - $seed_x) + abs($y - $seed_y) <= $reach } {
+      lappend group $entry
+    } else {
+      lappend left $entry
+    }
+  }
+  set rest $left
+  late_branch update_clock_leaf_$group_index sg13g2_buf_8 $update_root_net [lmap entry $group { lindex $entry 2 }] \
+    [group_centre $group]
+  incr group_index
+}
+utl::info FLW 613 "[llength $update_sinks] boundary update registers on a branch of $group_index buffers"
 
 # rx_clk falling-edge branch
 # The input pad passes a falling edge about 1.1 ns later than a rising one. The capture
@@ -211,17 +278,8 @@ if { [llength $rx_fall_sinks] != 16 } {
 set rx_fall_sinks [lsort -real -index 1 $rx_fall_sinks]
 foreach part {0 1} {
   set group [lrange $rx_fall_sinks [expr { 8 * $part }] [expr { 8 * $part + 7 }]]
-  set sum_x 0
-  set sum_y 0
-  set sinks {}
-  foreach entry $group {
-    lassign $entry x y sink
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
-    lappend sinks $sink
-  }
-  late_branch rx_fall_clock_root_$part sg13g2_buf_8 [pad_net u_pad_rx_clk] $sinks \
-    [list [expr { $sum_x / 8 }] [expr { $sum_y / 8 }]]
+  late_branch rx_fall_clock_root_$part sg13g2_buf_8 [pad_net u_pad_rx_clk] [lmap entry $group { lindex $entry 2 }] \
+    [group_centre $group]
 }
 global_connect
 detailed_placement
@@ -250,7 +308,8 @@ foreach net [$block getNets] {
     }
   }
   if { $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
-       || [regexp {^(tdo_clock_root|rx_fall_clock_root_\d+)$} [[$driver getInst] getName]] } {
+       || [regexp {^(rx_fall_clock_root_\d+|update_clock_root|update_clock_leaf_\d+)$} \
+             [[$driver getInst] getName]] } {
     continue
   }
   lassign [pin_xy $driver] driver_x driver_y
@@ -278,12 +337,6 @@ foreach net [$block getNets] {
       set rest [lrange $far 1 end]
     }
     set far $rest
-    set sum_x 0
-    set sum_y 0
-    foreach entry $group {
-      set sum_x [expr { $sum_x + [lindex $entry 0] }]
-      set sum_y [expr { $sum_y + [lindex $entry 1] }]
-    }
     set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_count]
     set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_count]
     $leaf_net setSigType CLOCK
@@ -294,7 +347,7 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $leaf_net
     }
-    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $buffer setLocation {*}[group_centre $group]
     $buffer setPlacementStatus PLACED
     incr leaf_count
   }

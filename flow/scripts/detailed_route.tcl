@@ -31,14 +31,9 @@ proc route_and_extract { stage } {
   route $stage 1
   set pass 2
 
-  # A repair needs free sites, so the filler cells leave and come back around it, and the
-  # router then mends the nets that changed.
+  # The router then mends the nets that changed.
   for { } { $pass <= 3 && [check_antennas] > 0 } { incr pass } {
-    remove_fillers
-    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    detailed_placement
-    filler_placement $::env(FILL_CELLS)
-    global_connect
+    repair_antenna_diodes 1
     route $stage $pass
   }
   check_antennas -report_file $flow_build/${stage}_antennas.txt

@@ -1,10 +1,6 @@
 set stage_input 5_cts.odb
-set corners $::env(CORNERS)
-set ::clock_tree_built 1
 set script_dir [file dirname [info script]]
-source $script_dir/load.tcl
-source $script_dir/report.tcl
-set_propagated_clock [all_clocks]
+source $script_dir/timed_stage.tcl
 
 # global route
 # Overflow stops the stage, so that detailed routing starts only from a clean route.
@@ -25,17 +21,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/6_grt_congestion_timing.rpt
 
-# antennas
-# A diode goes beside each gate of a net whose wires break the ratio, and the net is routed
-# again.
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-check_placement -verbose
+# antennas, and the filler cells before detailed routing
+repair_antenna_diodes 5
 check_antennas -report_file $flow_build/6_grt_antennas.txt
-
-# filler cells before detailed routing
-filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-global_connect
 
 estimate_parasitics -global_routing
 report_stage 6_grt

@@ -89,6 +89,17 @@ odb::dbBlockage_create $block [lindex $keepout 0] [expr { round(($keepout_y - $r
 foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$keepout
 }
+# A margin round the keep-out on Metal3 to Metal5. With obstructions on the edge alone, the
+# detailed router set a TopVia1 whose Metal5 landing reached 0.33 um into the keep-out beside
+# the monitor's PAD_B net (runs/signoff_first.rst); 2 um keeps landings clear of it. Metal1
+# and Metal2 keep the exact edge: cells stand up to the keep-out's west and south edges and
+# reach their pins from Metal2, and later stages find the keep-out by its Metal1 obstruction.
+set keepout_margin [expr { round(2.0 * $dbu) }]
+foreach layer_name {Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    [expr { [lindex $keepout 0] - $keepout_margin }] [expr { [lindex $keepout 1] - $keepout_margin }] \
+    [expr { [lindex $keepout 2] + $keepout_margin }] [expr { [lindex $keepout 3] + $keepout_margin }]
+}
 
 # halos and rows
 # The 20 um gaps between the backs of stacked rows fall inside the halos and get no rows.

@@ -25,11 +25,12 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 15.0 -
 # Each strap runs along the middle of a row, 1.19 um from the rails on either side. The
 # Metal5 landing of a rail's stacked via needs that much room, and a wider strap, or one on
 # a rail, takes the stack's place, so pdngen leaves the rail unconnected and fails in channel
-# repair (PDN-0179).
+# repair (PDN-0179). pdngen measures the offset to a strap's centre line: an offset of 1.19 um
+# put the straps 0.7 um low, 0.18 um from the rails' via landings (M5.b).
 set row_height 3.78
 set m5_width 1.4
 add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch [expr { 14 * $row_height }] \
-  -spacing [expr { 7 * $row_height - $m5_width }] -offset [expr { ($row_height - $m5_width) / 2 }] \
+  -spacing [expr { 7 * $row_height - $m5_width }] -offset [expr { $row_height / 2 }] \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
@@ -48,13 +49,52 @@ add_pdn_connect -grid monitor -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+proc via_master { via } {
+  return [expr { [$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia] }]
+}
+
 # straps to the VDD pads
 # pdngen joins a pad over its top pin layer only where a layer above that is free. The VDD
 # pad's core supply reaches TopMetal2, so pdngen leaves it to the straps of its neighbours
 # along the pad ring. Each VDD pad gets a copy of the nearest such strap, with its vias,
 # moved into the pad clear of the pad's own VSS strap.
+#
+# The pad's own TopMetal2 carries two 5 um slots that run to 141.5 um from its outer edge.
+# A copied strap reaching into a slot's length leaves a sliver of the slot beside its edge
+# (TM2.b, 2.0 um), so a copy on TopMetal2 ends SLOT_CLEARANCE short of the slots' ends. The
+# slot places, in the pad's own coordinates, are those of the kit's sg13g2_IOPadVdd layout
+# (x 25.83 to 30.83 and 49.16 to 54.17 um, y 3 to 141.5 um).
+set slot_clearance [expr { round(3.0 * $dbu) }]
+set top_metal2 [$tech findLayer TopMetal2]
+proc place_rect { inst x1 y1 x2 y2 } {
+  set master [$inst getMaster]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  set points {}
+  foreach {x y} [list $x1 $y1 $x2 $y2 0 0 $w $h] {
+    switch [$inst getOrient] {
+      R0 { lappend points $x $y }
+      R90 { lappend points [expr { -$y }] $x }
+      R180 { lappend points [expr { -$x }] [expr { -$y }] }
+      R270 { lappend points $y [expr { -$x }] }
+      MY { lappend points [expr { -$x }] $y }
+      MX { lappend points $x [expr { -$y }] }
+      MXR90 { lappend points $y $x }
+      MYR90 { lappend points [expr { -$y }] [expr { -$x }] }
+    }
+  }
+  lassign $points ax ay bx by cx cy dx dy
+  set box [$inst getBBox]
+  set shift_x [expr { [$box xMin] - min($cx, $dx) }]
+  set shift_y [expr { [$box yMin] - min($cy, $dy) }]
+  return [list [expr { min($ax, $bx) + $shift_x }] [expr { min($ay, $by) + $shift_y }] \
+    [expr { max($ax, $bx) + $shift_x }] [expr { max($ay, $by) + $shift_y }]]
+}
 proc overlaps { box x1 y1 x2 y2 } {
   return [expr { [$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1 }]
+}
+proc overlaps_box { ax1 ay1 ax2 ay2 x1 y1 x2 y2 } {
+  return [expr { $ax1 < $x2 && $ax2 > $x1 && $ay1 < $y2 && $ay2 > $y1 }]
 }
 set io_boxes {}
 foreach inst [$block getInsts] {
@@ -152,9 +192,39 @@ foreach inst [$block getInsts] {
   set shift [expr { $position - ($across_x ? [$model yMin] : [$model xMin]) }]
   set dx [expr { $across_x ? 0 : $shift }]
   set dy [expr { $across_x ? $shift : 0 }]
+  set strap [list [expr { [$model xMin] + $dx }] [expr { [$model yMin] + $dy }] \
+    [expr { [$model xMax] + $dx }] [expr { [$model yMax] + $dy }]]
+
+  # the end inside the pad stops short of the slots
+  if { [$model getTechLayer] eq $top_metal2 } {
+    lassign $strap sx1 sy1 sx2 sy2
+    foreach slot_x {{25.83 30.83} {49.16 54.17}} {
+      lassign [place_rect $inst [expr { round([lindex $slot_x 0] * $dbu) }] [expr { round(3.0 * $dbu) }] \
+        [expr { round([lindex $slot_x 1] * $dbu) }] [expr { round(141.5 * $dbu) }]] x1 y1 x2 y2
+      if { !([overlaps_box $x1 $y1 $x2 $y2 [expr { $sx1 - $slot_clearance }] [expr { $sy1 - $slot_clearance }] \
+               [expr { $sx2 + $slot_clearance }] [expr { $sy2 + $slot_clearance }]]) } {
+        continue
+      }
+      # the slot's end towards the core, and the strap's end beyond it
+      # east and west pads take straps along x, north and south pads along y
+      if { $across_x } {
+        if { [$pad xMin] >= [$core_box xMax] } {
+          set sx2 [expr { min($sx2, $x1 - $slot_clearance) }]
+        } else {
+          set sx1 [expr { max($sx1, $x2 + $slot_clearance) }]
+        }
+      } else {
+        if { [$pad yMin] >= [$core_box yMax] } {
+          set sy2 [expr { min($sy2, $y1 - $slot_clearance) }]
+        } else {
+          set sy1 [expr { max($sy1, $y2 + $slot_clearance) }]
+        }
+      }
+    }
+    set strap [list $sx1 $sy1 $sx2 $sy2]
+  }
   set swire [odb::dbSWire_create $vdd ROUTED]
-  odb::dbSBox_create $swire [$model getTechLayer] [expr { [$model xMin] + $dx }] \
-    [expr { [$model yMin] + $dy }] [expr { [$model xMax] + $dx }] [expr { [$model yMax] + $dy }] STRIPE
+  odb::dbSBox_create $swire [$model getTechLayer] {*}$strap STRIPE
   set copied 0
   foreach via $vdd_vias {
     set master [expr { [$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia] }]
@@ -165,7 +235,42 @@ foreach inst [$block getInsts] {
       incr copied
     }
   }
-  utl::info FLW 152 "[$inst getName]: strap on [[$model getTechLayer] getName] with $copied vias"
+  utl::info FLW 152 "[$inst getName]: strap on [[$model getTechLayer] getName] with $copied vias,\
+    from ([join [lmap v $strap { expr { $v / double($dbu) } }] { }])"
+}
+
+# one TopVia2 array for each crossing
+# Where a core strap meets the ring beside a pad connection, pdngen (or a VDD pad strap's
+# copied vias) puts two TopVia2 arrays of one net over each other at different pitches, and
+# their cuts would merge into shapes of the wrong size (TV2.a, TV2.b). The smaller array goes, since the metal above and below is joined.
+foreach net_name {VDD VSS} {
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if { [$shape isVia] && [[via_master $shape] getTopLayer] eq $top_metal2 } {
+        lappend vias [list $shape [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          [expr { double([$shape xMax] - [$shape xMin]) * ([$shape yMax] - [$shape yMin]) }]]
+      }
+    }
+  }
+  array unset gone
+  set removed 0
+  foreach first $vias {
+    lassign $first via x1 y1 x2 y2 area
+    foreach second $vias {
+      lassign $second other ox1 oy1 ox2 oy2 other_area
+      if { $other eq $via || [info exists gone($via)] || [info exists gone($other)]
+           || $ox1 >= $x2 || $ox2 <= $x1 || $oy1 >= $y2 || $oy2 <= $y1
+           || [$other getViaXY] eq [$via getViaXY] } {
+        continue
+      }
+      set smaller [expr { $area < $other_area ? $via : $other }]
+      set gone($smaller) 1
+      odb::dbSBox_destroy $smaller
+      incr removed
+    }
+  }
+  utl::info FLW 153 "$removed overlapping TopVia2 arrays removed on $net_name"
 }
 
 write_db $flow_build/3_pdn.odb
