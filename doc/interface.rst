@@ -35,7 +35,7 @@ spi_miso           out   south        sg13g2_IOPadOut4mA           SPI data out
 jtag_tck           in    south        sg13g2_IOPadIn               TCK, 20 MHz
 jtag_tms           in    south        sg13g2_IOPadIn               TMS (board pull-up)
 jtag_tdi           in    south        sg13g2_IOPadIn               TDI (board pull-up)
-jtag_tdo           out   south        sg13g2_IOPadTriOut16mA       TDO, high impedance outside
+jtag_tdo           out   south        sg13g2_IOPadTriOut30mA       TDO, high impedance outside
                                                                    Shift-IR and Shift-DR
 jtag_trst_n        in    south        sg13g2_IOPadIn               TAP reset (board pull-down)
 test_mode          in    south        sg13g2_IOPadIn               test mode

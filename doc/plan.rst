@@ -721,6 +721,9 @@ All figures are at the slow corner (1.08 V, 125 C) unless stated, with 0.22 ns s
        through its input pad, and ``sg13g2_IOPadTriOut16mA`` takes 4.1 to 4.35 ns at 10 pF
        (kit's Liberty). With clock-to-Q and uncertainty on top, a shortfall near 1 ns is
        expected. The budget is kept, and a miss that remains stays listed with its figure.
+       The kit's 30 mA tri-state pad is 0.14 to 0.43 ns faster on each arc at 10 pF, and
+       a timing run on the database of the run ``signoff_freeze`` gave 0.150 ns less miss
+       with it (``runs/tdo_attempts.rst``), so ``jtag_tdo`` uses ``sg13g2_IOPadTriOut30mA``.
    * - hold buffers
      - Under 8% of the standard-cell area, about 48,000 um2 at the estimated 0.6 mm2. The
        shares are the 16 DDR delays, the macro inputs that the early clock leaves short, and

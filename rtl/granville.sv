@@ -117,7 +117,7 @@ module granville (
   sg13g2_IOPadIn u_pad_jtag_tck (.pad(jtag_tck), .p2c(core_jtag_tck));
   sg13g2_IOPadIn u_pad_jtag_tms (.pad(jtag_tms), .p2c(core_jtag_tms));
   sg13g2_IOPadIn u_pad_jtag_tdi (.pad(jtag_tdi), .p2c(core_jtag_tdi));
-  sg13g2_IOPadTriOut16mA u_pad_jtag_tdo (.pad(jtag_tdo), .c2p(core_jtag_tdo), .c2p_en(core_jtag_tdo_enable));
+  sg13g2_IOPadTriOut30mA u_pad_jtag_tdo (.pad(jtag_tdo), .c2p(core_jtag_tdo), .c2p_en(core_jtag_tdo_enable));
   sg13g2_IOPadIn u_pad_jtag_trst_n (.pad(jtag_trst_n), .p2c(core_jtag_trst_n));
   sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode), .p2c(core_test_mode));
   sg13g2_IOPadIn u_pad_test_scan_en (.pad(test_scan_en), .p2c(core_test_scan_en));
