@@ -5,7 +5,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import make_cases
+from . import make_cases, workload_path
 from .decoder import COMB, DIRECT, Decoder, Registers, per_channel
 
 CASES = {}
@@ -162,6 +162,13 @@ class Cases(unittest.TestCase):
                     word = case.words[index]
                     self.assertEqual((word >> 13) & 7, 7)
                     self.assertEqual((word >> 10) & 7, tag)
+
+    # power is measured with every channel on the comb path
+    def test_workload_comb_path(self):
+        for tag, switches, first_byte in workload_path.path_changes():
+            self.assertTrue(switches, f"channel {tag} never leaves the direct path")
+            self.assertTrue(all(path == COMB for _, path in switches), f"channel {tag}: {switches}")
+            self.assertLess(switches[-1][0], first_byte, f"channel {tag}")
 
 
 if __name__ == "__main__":
