@@ -218,6 +218,13 @@ handoff: $(SIGNOFF_BUILD)/final.gds $(FLOW_SCRIPTS)/handoff.tcl
 	cp $(FLOW_BUILD)/7_eco$(if $(filter typ,$(corner)),,_$(corner)).spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef$(newline))
 	$(foreach mode,$(SDC_MODES),$(call run_stage,9_handoff_$(mode),env HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_PART="mode $(mode)" $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)$(newline))
+	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.txt
+	cp $(FLOW_BUILD)/floorplan_figures.txt $(HANDOFF_DIR)/$(DESIGN_NAME)_floorplan.txt
+	@mkdir -p $(HANDOFF_DIR)/process_monitor
+	cp $(MONITOR_VIEWS)/process_monitor.lef $(MONITOR_VIEWS)/process_monitor.lib $(MONITOR_GDS) \
+	  $(PROJECT_HOME)/rtl/process_monitor.sv $(HANDOFF_DIR)/process_monitor/
+	$(PYTHON) $(PROJECT_HOME)/scripts/pinout.py $(SIGNOFF_BUILD)/final.odb \
+	  --output $(HANDOFF_DIR)/$(DESIGN_NAME)_pinout.rst
 
 # static drop on the placed grid, fed at the supply pads
 IR_ODB ?= 4_place.odb

@@ -9,7 +9,7 @@ PLACED ?=
 
 CHECKED_DESIGN = $(if $(NETLIST),$(NETLIST),$(ODB))
 
-.PHONY: scan-shift bist-netlist check-layout
+.PHONY: scan-shift bist-netlist check-layout pinout
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(CHECKED_DESIGN) --chains $(CHAIN_DESCRIPTION) \
@@ -21,3 +21,6 @@ bist-netlist:
 
 check-layout:
 	$(PYTHON) flow/scripts/check_floorplan.py $(if $(PLACED),--placed) $(ODB) $(CHAIN_DESCRIPTION)
+
+pinout:
+	$(PYTHON) scripts/pinout.py $(ODB) --output doc/pinout.rst

@@ -12,6 +12,8 @@ import re
 import sys
 from pathlib import Path
 
+from rst_table import simple_table
+
 MODES = ["func", "shift", "capture", "bist"]
 CORNERS = ["slow", "typ", "fast"]
 CHECKS = ["setup", "output_setup", "hold"]
@@ -68,14 +70,7 @@ def main():
                              "none" if flow_slack is None else f"{flow_slack:+.4f}",
                              "none" if signoff_slack is None else f"{signoff_slack:+.4f}", gap])
     header = ["mode", "corner", "check", "flow (ns)", "sign-off (ns)", "flow - sign-off (ps)"]
-    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
-    rule = " ".join("=" * width for width in widths)
-    print(rule)
-    print(" ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(rule)
+    print("\n".join(simple_table(header, rows)))
     print()
     print(f"Largest difference: {worst_gap * 1000:.1f} ps.")
 
