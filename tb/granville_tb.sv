@@ -95,10 +95,12 @@ module granville_tb;
   // input bus clock, 50 MHz, its phase unrelated to clk
   localparam real RX_HALF_NS = 10.0;
   real rx_phase_ns = 3.3;
+  bit  rx_run = 1'b1;
 
   initial begin
     #(rx_phase_ns);
     forever begin
+      if (!rx_run) wait (rx_run);
       rx_clk = 1'b1;
       #(RX_HALF_NS);
       rx_clk = 1'b0;
@@ -145,7 +147,10 @@ module granville_tb;
     case (test_name)
       "resets": run_resets();
       "mbist": run_mbist();
-      "tap": run_tap();
+      "tap": begin
+        run_tap();
+        check_boundary_order();
+      end
       "mbist_fault": run_mbist_fault();
       "registers": run_registers();
       "workload": run_workload();

@@ -64,6 +64,17 @@
   logic [BOUNDARY_LENGTH-1:0] capture_pins;
   logic [BOUNDARY_LENGTH-1:0] capture_unstable;
 
+  // boundary cell order as the BSDL gives it, one cell a line from bit 0: port, bit (0 for a
+  // scalar port) and function, after a line that starts with the count in hex
+  localparam string BOUNDARY_ORDER = "tests/cases/boundary_order.txt";
+  localparam int    CODE_BITS = $clog2(BOUNDARY_LENGTH + 1);
+
+  string                      order_port [BOUNDARY_LENGTH];
+  int                         order_bit [BOUNDARY_LENGTH];
+  bit                         order_output [BOUNDARY_LENGTH];
+  bit                         order_loaded = 1'b0;
+  logic [BOUNDARY_LENGTH-1:0] order_pins_at_capture;
+
   // one TCK cycle; before tdo is read, the pull is flipped both ways to see whether tdo
   // floats, as it must in every state but Shift-IR and Shift-DR
   task automatic tck_cycle(input bit tms, input bit tdi, output bit tdo);
@@ -94,6 +105,9 @@
     if (tap_state == CAPTURE_DR) begin
       capture_dr_cycles = clk_cycles;
       capture_pins = pins_before;
+      if (order_loaded) begin
+        order_pins_at_capture = order_pins();
+      end
       #0.5;
       capture_unstable = pins_before ^ boundary_pins;
       #(TCK_HALF_NS - 0.5);
@@ -319,3 +333,256 @@
     return $sformatf("%04h (done %0d busy %0d refused %0d pass %0d clk reset %0d fail %03h)", status,
                      status[0], status[1], status[2], status[3], status[4], status[15:5]);
   endfunction
+
+  // boundary pins by name
+  function automatic int port_width(string port);
+    case (port)
+      "rx_sym": return 10;
+      "tx_data": return 8;
+      "rx_tag", "tx_tag": return 3;
+      "rx_clk", "rx_valid", "rx_seg_sync", "rx_field_sync", "clk", "rst_n", "spi_sclk", "spi_cs_n",
+      "spi_mosi", "tx_clk", "tx_erasure", "tx_seg_start", "tx_valid", "spi_miso": return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit port_is_output(string port);
+    return port.substr(0, 2) == "tx_" || port == "spi_miso";
+  endfunction
+
+  function automatic logic pin_value(string port, int index);
+    case (port)
+      "rx_clk": return rx_clk;
+      "rx_sym": return rx_sym[index];
+      "rx_tag": return rx_tag[index];
+      "rx_valid": return rx_valid;
+      "rx_seg_sync": return rx_seg_sync;
+      "rx_field_sync": return rx_field_sync;
+      "clk": return clk;
+      "rst_n": return rst_n;
+      "spi_sclk": return spi_sclk;
+      "spi_cs_n": return spi_cs_n;
+      "spi_mosi": return spi_mosi;
+      "tx_clk": return tx_clk;
+      "tx_data": return tx_data[index];
+      "tx_erasure": return tx_erasure;
+      "tx_tag": return tx_tag[index];
+      "tx_seg_start": return tx_seg_start;
+      "tx_valid": return tx_valid;
+      "spi_miso": return spi_miso;
+      default: return 1'bx;
+    endcase
+  endfunction
+
+  // clk and rx_clk only while their generators are parked
+  task automatic drive_pin(string port, int index, bit value);
+    case (port)
+      "rx_clk": rx_clk = value;
+      "rx_sym": rx_sym[index] = value;
+      "rx_tag": rx_tag[index] = value;
+      "rx_valid": rx_valid = value;
+      "rx_seg_sync": rx_seg_sync = value;
+      "rx_field_sync": rx_field_sync = value;
+      "clk": clk = value;
+      "rst_n": rst_n = value;
+      "spi_sclk": spi_sclk = value;
+      "spi_cs_n": spi_cs_n = value;
+      "spi_mosi": spi_mosi = value;
+      default: fail($sformatf("bench: %s is not an input pin", port));
+    endcase
+  endtask
+
+  function automatic string cell_text(int position);
+    if (port_width(order_port[position]) == 1) begin
+      return order_port[position];
+    end
+    return $sformatf("%s[%0d]", order_port[position], order_bit[position]);
+  endfunction
+
+  function automatic logic [BOUNDARY_LENGTH-1:0] order_pins();
+    logic [BOUNDARY_LENGTH-1:0] pins;
+    for (int position = 0; position < BOUNDARY_LENGTH; position++) begin
+      pins[position] = pin_value(order_port[position], order_bit[position]);
+    end
+    return pins;
+  endfunction
+
+  task automatic load_boundary_order();
+    int    file;
+    int    count;
+    int    fields;
+    int    index;
+    string line;
+    string port;
+    string kind;
+    order_loaded = 1'b0;
+    file = $fopen(BOUNDARY_ORDER, "r");
+    if (file == 0) begin
+      fail($sformatf("missing %s", BOUNDARY_ORDER));
+      return;
+    end
+    count = 0;
+    fields = $fgets(line, file) ? $sscanf(line, "%h", count) : 0;
+    if (fields != 1 || count != BOUNDARY_LENGTH) begin
+      fail($sformatf("%s holds %0d cells, the boundary register %0d", BOUNDARY_ORDER, count, BOUNDARY_LENGTH));
+      $fclose(file);
+      return;
+    end
+    for (int position = 0; position < BOUNDARY_LENGTH; position++) begin
+      fields = $fscanf(file, "%s %d %s\n", port, index, kind);
+      if (fields != 3) begin
+        fail($sformatf("%s: cell %0d cannot be read", BOUNDARY_ORDER, position));
+        $fclose(file);
+        return;
+      end
+      if (index < 0 || index >= port_width(port)) begin
+        fail($sformatf("%s: cell %0d names %s bit %0d, which is not a boundary pin", BOUNDARY_ORDER, position, port, index));
+        $fclose(file);
+        return;
+      end
+      if (!(kind == "input" && !port_is_output(port)) && !(kind == "output2" && port_is_output(port))) begin
+        fail($sformatf("%s: cell %0d is an %s cell on %s", BOUNDARY_ORDER, position, kind, port));
+        $fclose(file);
+        return;
+      end
+      order_port[position] = port;
+      order_bit[position] = index;
+      order_output[position] = (kind == "output2");
+      for (int earlier = 0; earlier < position; earlier++) begin
+        if (order_port[earlier] == port && order_bit[earlier] == index) begin
+          fail($sformatf("%s: cells %0d and %0d both name %s", BOUNDARY_ORDER, earlier, position, cell_text(position)));
+          $fclose(file);
+          return;
+        end
+      end
+    end
+    fields = $fscanf(file, "%s", port);
+    $fclose(file);
+    if (fields == 1) begin
+      fail($sformatf("%s holds more than its %0d cells", BOUNDARY_ORDER, BOUNDARY_LENGTH));
+      return;
+    end
+    order_loaded = 1'b1;
+  endtask
+
+  // every cell gets its index plus one as a code, bit k of it in pattern k and inverted in
+  // pattern CODE_BITS + k, so each pin sees both levels and no two pins see the same sequence
+  function automatic bit code_bit(int position, int pattern);
+    logic [CODE_BITS-1:0] code;
+    code = CODE_BITS'(position + 1);
+    return code[pattern % CODE_BITS] ^ (pattern >= CODE_BITS);
+  endfunction
+
+  // bits of a capture that differ from what the order file expects, each cell reported once
+  task automatic order_mismatch(string scan, logic [BOUNDARY_LENGTH-1:0] captured,
+                                logic [BOUNDARY_LENGTH-1:0] expected, logic [BOUNDARY_LENGTH-1:0] checked,
+                                string what, inout logic [BOUNDARY_LENGTH-1:0] reported);
+    for (int position = 0; position < BOUNDARY_LENGTH; position++) begin
+      if (checked[position] && !reported[position] && captured[position] !== expected[position]) begin
+        fail($sformatf("%s: boundary bit %0d is %b, %s of %s (the order file's cell %0d) is %b", scan, position,
+                       captured[position], what, cell_text(position), position, expected[position]));
+        reported[position] = 1'b1;
+      end
+    end
+  endtask
+
+  // the order file against the chip, with both free-running clocks parked low so that every
+  // input pin holds the pattern that the bench gives it
+  task automatic check_boundary_order();
+    logic [63:0]                value;
+    logic [BOUNDARY_LENGTH-1:0] inputs;
+    logic [BOUNDARY_LENGTH-1:0] outputs;
+    logic [BOUNDARY_LENGTH-1:0] pattern;
+    logic [BOUNDARY_LENGTH-1:0] core_values;
+    logic [BOUNDARY_LENGTH-1:0] sample_wrong;
+    logic [BOUNDARY_LENGTH-1:0] extest_wrong;
+
+    load_boundary_order();
+    if (!order_loaded) begin
+      return;
+    end
+    for (int position = 0; position < BOUNDARY_LENGTH; position++) begin
+      outputs[position] = order_output[position];
+    end
+    inputs = ~outputs;
+
+    monitor_on = 1'b0;
+    outputs_checked(1'b0);
+    @(negedge clk);
+    clk_run = 1'b0;
+    rx_run = 1'b0;
+    #(2.0 * RX_HALF_NS + period_ns);
+
+    // SAMPLE: input cells capture their pins, output cells the core, which the pins follow
+    sample_wrong = '0;
+    tap_instruction(IR_SAMPLE);
+    for (int step = 0; step < 2 * CODE_BITS; step++) begin
+      // clocks change 1 ns after the other pins, so that no clock edge meets a change of rst_n
+      for (int late = 0; late < 2; late++) begin
+        for (int position = 0; position < BOUNDARY_LENGTH; position++) begin
+          if (inputs[position] && (order_port[position] == "clk" || order_port[position] == "rx_clk") == late) begin
+            drive_pin(order_port[position], order_bit[position], code_bit(position, step));
+          end
+        end
+        #1;
+      end
+      #10;
+      for (int position = 0; position < BOUNDARY_LENGTH; position++) begin
+        if (inputs[position] && pin_value(order_port[position], order_bit[position]) !== code_bit(position, step)) begin
+          fail($sformatf("bench: %s did not take its pattern", cell_text(position)));
+        end
+      end
+      tap_dr(BOUNDARY_LENGTH, '0, value);
+      order_mismatch($sformatf("SAMPLE pattern %0d", step), value[BOUNDARY_LENGTH-1:0], order_pins_at_capture,
+                     '1, "the pin", sample_wrong);
+    end
+
+    // pins at rest, and the core's outputs frozen from here on
+    drive_word('0);
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    rst_n = 1'b1;
+    #1;
+    rx_clk = 1'b0;
+    clk = 1'b0;
+    #10;
+    tap_dr(BOUNDARY_LENGTH, '0, value);
+    order_mismatch("SAMPLE at rest", value[BOUNDARY_LENGTH-1:0], order_pins_at_capture, '1, "the pin", sample_wrong);
+    core_values = value[BOUNDARY_LENGTH-1:0];
+
+    // PRELOAD a pattern, then EXTEST drives it. A scan under EXTEST reloads it, captures the
+    // core's value in the output cells and leaves the pins alone
+    extest_wrong = '0;
+    for (int step = 0; step < 2 * CODE_BITS; step++) begin
+      pattern = '0;
+      for (int position = 0; position < BOUNDARY_LENGTH; position++) begin
+        if (outputs[position]) begin
+          pattern[position] = code_bit(position, step);
+        end
+      end
+      extest_watch = 1'b0;
+      tap_instruction(IR_SAMPLE);
+      tap_dr(BOUNDARY_LENGTH, 64'(pattern), value);
+      tap_instruction(IR_EXTEST);
+      extest_watch = 1'b1;
+      #1;
+      order_mismatch($sformatf("EXTEST pattern %0d", step), pattern, order_pins(), outputs, "the pin", extest_wrong);
+      tap_dr(BOUNDARY_LENGTH, 64'(pattern), value);
+      order_mismatch($sformatf("EXTEST pattern %0d capture", step), value[BOUNDARY_LENGTH-1:0],
+                     order_pins_at_capture, inputs, "the pin", extest_wrong);
+      order_mismatch($sformatf("EXTEST pattern %0d capture", step), value[BOUNDARY_LENGTH-1:0], core_values,
+                     outputs, "the core's value", extest_wrong);
+      #1;
+      order_mismatch($sformatf("EXTEST pattern %0d after an update", step), pattern, order_pins(), outputs,
+                     "the pin", extest_wrong);
+    end
+
+    extest_watch = 1'b0;
+    tap_instruction(IR_IDCODE);
+    $display("boundary order: %0d cells of %s, %0d SAMPLE and %0d EXTEST patterns, %0d and %0d cells wrong",
+             BOUNDARY_LENGTH, BOUNDARY_ORDER, 2 * CODE_BITS + 1, 2 * CODE_BITS, $countones(sample_wrong),
+             $countones(extest_wrong));
+    clk_run = 1'b1;
+    rx_run = 1'b1;
+  endtask
