@@ -146,3 +146,31 @@ The project provides the monitor's abstract, a Liberty view and a stub model wit
 In the chip's GDS the monitor is a placeholder cell of the same name, holding fill shapes and a
 label on each pin so that the density rules hold. Product engineering replaces that cell, by
 name, with the monitor's layout, and the merged GDS is then checked again for DRC.
+
+Hand-off views
+--------------
+
+``make handoff``, after ``make signoff``, writes the views below into ``build/handoff`` from the
+final database of the same run. The release run and its figures are named in the README.
+
+============================================ ==============================================================
+file                                         use
+============================================ ==============================================================
+``granville.gds``                            layout with seal ring and fill; the monitor is a placeholder
+``granville.v``                              final netlist, fill cells left out
+``granville.lef``                            abstract of the die
+``granville_slow.lib``, typ, fast            timing models, one corner each, each written in a session of
+                                             its own
+``granville_slow.spef``, typ, fast           parasitics; slow and fast are the extraction with capacitance
+                                             scaled by 1.12 and 0.88, as sign-off scales it
+``granville_func.sdc``, shift, capture, bist constraints of each mode, with propagated clocks
+``granville_pinout.rst``                     the pinout table, written from the final database by
+                                             ``scripts/pinout.py``, which checks it against the port table
+``granville_scan_chains.txt``                the chain description: every scan cell and lockup latch in
+                                             shift order, with chain, position, clock and edge
+``granville_floorplan.txt``                  cell count, areas and outline from the floorplan stage
+``process_monitor/``                         the monitor's black-box views: abstract, Liberty, stub model
+                                             and placeholder GDS. Its layout must keep the cell name
+                                             ``process_monitor`` and the pins ``PAD_A``, ``PAD_B``, ``VDD``
+                                             and ``VSS``
+============================================ ==============================================================

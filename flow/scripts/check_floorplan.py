@@ -172,9 +172,14 @@ utilization = 100 * (cell_area + sram_area) / (core_area - keepout_side ** 2)
 command_figure = 100 * (cell_area + macro_area) / core_area
 target = float(setting("TARGET_UTILIZATION"))
 tolerance = float(setting("UTILIZATION_TOLERANCE"))
-report("utilization", abs(utilization - target) <= tolerance,
-       f"{utilization:.1f}% (cells {cell_area:.0f} + SRAMs {sram_area:.0f} um2 over core less keep-out,"
-       f" target {target:.0f} +/- {tolerance:.0f}); utilisation_pct {command_figure:.1f}%")
+detail = (f"{utilization:.1f}% (cells {cell_area:.0f} + SRAMs {sram_area:.0f} um2 over core less keep-out,"
+          f" target {target:.0f} +/- {tolerance:.0f}); utilisation_pct {command_figure:.1f}%")
+# The target is the final design's: the clock tree and the repairs add about 15% to the placed
+# cells, so a placed database only shows its figure.
+if needs_routing("utilization"):
+    report("utilization", abs(utilization - target) <= tolerance, detail)
+else:
+    print(f"      {'utilization':<22} placed {detail}")
 
 # keep-out
 intruders = [inst.getName() for inst in insts
