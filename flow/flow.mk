@@ -125,22 +125,28 @@ $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_repair.odb $(FLOW_BUILD)/eco.settings $
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/routed_repair.tcl)
 
+# last ECO: the last violations of sign-off, fixed on the routed database
+last-eco: $(FLOW_BUILD)/7_last_eco.odb
+$(FLOW_BUILD)/7_last_eco.odb: $(FLOW_BUILD)/7_eco.odb \
+    $(addprefix $(FLOW_SCRIPTS)/,last_eco.tcl timed_stage.tcl detailed_route.tcl report.tcl)
+	$(call run_stage,7_last_eco,$(OPENROAD) $(FLOW_SCRIPTS)/last_eco.tcl)
+
 # The ECO database timed one mode and one corner at a time, as sign-off times it, for the run
 # record's table of the flow's last slack against sign-off's.
 TIMING_CORNERS = slow typ fast
 TIMING_FILES = $(foreach mode,$(SDC_MODES),$(foreach corner,$(TIMING_CORNERS),\
-  $(FLOW_BUILD)/7_eco_timing_$(mode)_$(corner).txt))
-.PHONY: eco-timing
+  $(FLOW_BUILD)/7_last_eco_timing_$(mode)_$(corner).txt))
+.PHONY: eco-timing last-eco
 eco-timing: $(TIMING_FILES)
-$(FLOW_BUILD)/7_eco_timing_%.txt: $(FLOW_BUILD)/7_eco.odb $(FLOW_SCRIPTS)/mode_timing.tcl $(SDC_MODE_FILES)
+$(FLOW_BUILD)/7_last_eco_timing_%.txt: $(FLOW_BUILD)/7_last_eco.odb $(FLOW_SCRIPTS)/mode_timing.tcl $(SDC_MODE_FILES)
 	@mkdir -p $(FLOW_LOGS)
-	env TIMING_STAGE=7_eco TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	env TIMING_STAGE=7_last_eco TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	  openroad -no_init -no_splash -threads 2 -exit $(FLOW_SCRIPTS)/mode_timing.tcl \
-	  > $(FLOW_LOGS)/7_eco_timing_$*.log 2>&1
+	  > $(FLOW_LOGS)/7_last_eco_timing_$*.log 2>&1
 	@test -s $@
 
 finish: $(FLOW_BUILD)/8_final.odb
-$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco.odb $(FLOW_SCRIPTS)/finish.tcl
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_last_eco.odb $(FLOW_SCRIPTS)/finish.tcl
 	$(call run_stage,8_finish,$(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl)
 
 # layout stream
@@ -215,7 +221,7 @@ handoff: $(SIGNOFF_BUILD)/final.gds $(FLOW_SCRIPTS)/handoff.tcl
 	  $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call run_stage,9_handoff_$(corner),env HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_PART="corner $(corner)" $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)$(newline)\
-	cp $(FLOW_BUILD)/7_eco$(if $(filter typ,$(corner)),,_$(corner)).spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef$(newline))
+	cp $(FLOW_BUILD)/7_last_eco$(if $(filter typ,$(corner)),,_$(corner)).spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef$(newline))
 	$(foreach mode,$(SDC_MODES),$(call run_stage,9_handoff_$(mode),env HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_PART="mode $(mode)" $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl)$(newline))
 	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.txt

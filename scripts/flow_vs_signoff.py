@@ -3,7 +3,7 @@
 
 usage: flow_vs_signoff.py FLOW_BUILD SIGNOFF_REPORT.json [STAGE]
 
-The flow's figures are the files that flow/scripts/mode_timing.tcl writes for STAGE (7_eco by
+The flow's figures are the files that flow/scripts/mode_timing.tcl writes for STAGE (7_last_eco by
 default), one mode and one corner each; sign-off's are the slack figures of its report. The
 table is reStructuredText, for the run record. A missing file or figure stops the script.
 """
@@ -47,7 +47,7 @@ def main():
     if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     build, report_path = sys.argv[1:3]
-    stage = sys.argv[3] if len(sys.argv) == 4 else "7_eco"
+    stage = sys.argv[3] if len(sys.argv) == 4 else "7_last_eco"
     signoff = signoff_figures(json.loads(Path(report_path).read_text()))
     rows = []
     worst_gap = 0.0

@@ -1,4 +1,4 @@
-set stage_input 7_eco.odb
+set stage_input 7_last_eco.odb
 set script_dir [file dirname [info script]]
 source $script_dir/load.tcl
 

@@ -23,7 +23,7 @@ switch [lindex $part 0] {
   corner {
     # One corner is loaded, so that the model's clock-to-output comes from that corner alone.
     # The model counts the clock's source latency from the pad, not the board.
-    read_spef $flow_build/7_eco[expr { $corner eq "typ" ? "" : "_$corner" }].spef
+    read_spef $flow_build/7_last_eco[expr { $corner eq "typ" ? "" : "_$corner" }].spef
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
