@@ -114,7 +114,43 @@ foreach swire [[$block findNet VSS] getSWires] {
     }
   }
 }
-utl::info FLW 806 "$trimmed VSS strap ends cut back"
+# The grid's straps are also the die's supply pins, so the pin shape of the strap is cut back
+# alike.
+set vss_term [$block findBTerm VSS]
+foreach bpin [$vss_term getBPins] {
+  foreach box [$bpin getBoxes] {
+    set layer [$box getTechLayer]
+    if { ![string match TopMetal* [$layer getName]] } {
+      continue
+    }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    foreach vdd $vdd_shapes {
+      if { [$vdd getTechLayer] ne $layer || [$vdd xMin] >= $x2 || [$vdd xMax] <= $x1
+           || [$vdd yMin] >= $y2 || [$vdd yMax] <= $y1 } {
+        continue
+      }
+      if { [$vdd xMin] >= [$core_box xMax] } {
+        set x2 [expr { [$vdd xMin] - $ring_spacing }]
+      } elseif { [$vdd xMax] <= [$core_box xMin] } {
+        set x1 [expr { [$vdd xMax] + $ring_spacing }]
+      } elseif { [$vdd yMin] >= [$core_box yMax] } {
+        set y2 [expr { [$vdd yMin] - $ring_spacing }]
+      } elseif { [$vdd yMax] <= [$core_box yMin] } {
+        set y1 [expr { [$vdd yMax] + $ring_spacing }]
+      }
+    }
+    if { [list $x1 $y1 $x2 $y2] ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set new_pin [odb::dbBPin_create $vss_term]
+      odb::dbBox_create $new_pin $layer $x1 $y1 $x2 $y2
+      $new_pin setPlacementStatus $status
+      incr trimmed
+      break
+    }
+  }
+}
+utl::info FLW 806 "$trimmed VSS strap ends and pin shapes cut back"
 
 if { [llength $changed] } {
   global_route -start_incremental
