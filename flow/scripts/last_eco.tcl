@@ -115,15 +115,19 @@ foreach swire [[$block findNet VSS] getSWires] {
   }
 }
 # The grid's straps are also the die's supply pins, so the pin shape of the strap is cut back
-# alike.
+# alike. A pin holds several shapes, the supply pads' among them, and every other shape is
+# kept as it was.
 set vss_term [$block findBTerm VSS]
 foreach bpin [$vss_term getBPins] {
+  set shapes {}
+  set cut 0
   foreach box [$bpin getBoxes] {
     set layer [$box getTechLayer]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
     if { ![string match TopMetal* [$layer getName]] } {
+      lappend shapes [list $layer $x1 $y1 $x2 $y2]
       continue
     }
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
     foreach vdd $vdd_shapes {
       if { [$vdd getTechLayer] ne $layer || [$vdd xMin] >= $x2 || [$vdd xMax] <= $x1
            || [$vdd yMin] >= $y2 || [$vdd yMax] <= $y1 } {
@@ -140,14 +144,19 @@ foreach bpin [$vss_term getBPins] {
       }
     }
     if { [list $x1 $y1 $x2 $y2] ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
-      set status [$bpin getPlacementStatus]
-      odb::dbBPin_destroy $bpin
-      set new_pin [odb::dbBPin_create $vss_term]
-      odb::dbBox_create $new_pin $layer $x1 $y1 $x2 $y2
-      $new_pin setPlacementStatus $status
-      incr trimmed
-      break
+      incr cut
     }
+    lappend shapes [list $layer $x1 $y1 $x2 $y2]
+  }
+  if { $cut } {
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set new_pin [odb::dbBPin_create $vss_term]
+    foreach shape $shapes {
+      odb::dbBox_create $new_pin {*}$shape
+    }
+    $new_pin setPlacementStatus $status
+    incr trimmed $cut
   }
 }
 utl::info FLW 806 "$trimmed VSS strap ends and pin shapes cut back"
