@@ -34,6 +34,16 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``signoff_freeze``     routed repair  -1.980 tdo -3.371    -2.806 tx 0        0         774,861
 ``signoff_freeze``     ECO            -1.980 tdo -2.462    -2.806 tx 0        0         775,407
 ``signoff_freeze``     sign-off       -1.980 tdo in record  +0.056   n/a      0         776,817
+``outline_52``         placement      +0.355 clk not kept  not run   n/a      not run   719,060 (placed)
+``outline_52``         global route   -1.896 tdo -5.276    +0.030    0        not run   779,464
+``release_1_0``        clock tree     -1.698 tdo -31.422   +0.031    n/a      n/a       774,277
+``release_1_0``        global route   -1.734 tdo -46.472   -0.012    0        not run   777,258
+``release_1_0``        detailed route -1.647 tdo -5.460    -0.108    0        0         777,258
+``release_1_0``        routed repair  -1.647 tdo -3.942    +0.040    0        0         778,858
+``release_1_0``        ECO            -1.647 tdo -3.446    +0.058    0        0         779,143
+``release_1_0``        first sign-off -1.647 tdo in record  not kept  n/a      not run   not kept
+``release_1_0``        last ECO       -1.647 tdo -3.448    +0.058    0        0         779,143
+``release_1_0``        sign-off       -1.647 tdo in record  +0.058   n/a      5         780,825
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
@@ -67,3 +77,11 @@ routed repair on, the flow reads its SPEF with sign-off's corner scaling of capa
 GDS failed sign-off (``rx_sym[6]`` into the boundary register at -1.111 ns, 40 slew misses),
 which the routed-repair row, the second repair, answers. In sign-off the ``clk`` group meets setup by 0.5 ps, and
 the worst setup is ``jtag_tdo``; hold is the fast corner's worst over all modes.
+
+The ``outline_52`` rows are a trial from floorplan to global route at the 52% outline (1980 um
+core, 2700 um die) on the frozen netlist. The ``release_1_0`` rows are the release run from a
+clean checkout on that outline, with the 30 mA TDO pad: the first sign-off found the EXTEST
+register's port skew and a VDD to VSS short, which the last ECO stage fixed, and the second
+sign-off ended in SIGNOFF FAIL on five TM2.b markers at the VDD pads' slot ends, with
+``jtag_tdo`` and its pad load open as listed. Its hold figure is the fast corner's worst over
+all modes; the ``clk`` group meets setup by 28 ps at the slow corner.

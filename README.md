@@ -10,61 +10,58 @@ eleven 256x32 two-port SRAMs and a north-east keep-out for the process monitor.
 
 ![routed chip](doc/granville_routed.png)
 
-The routed chip (2650 um die), drawn by `flow/scripts/layout_image.py` from the final
-database of the run `signoff_freeze`: SRAMs in yellow, the process monitor's keep-out in pink,
-signal pads in green (inputs) and blue (outputs), supply pads in red.
+The routed chip (2700 um die), drawn by `flow/scripts/layout_image.py` from the final
+database of the release run `release_1_0`: SRAMs in yellow, the process monitor's keep-out in
+pink, signal pads in green (inputs) and blue (outputs), supply pads in red.
 
-## Status
+## Release 1.0
 
-The chip is not signed off. The frozen RTL (commit afc3b22) has been routed, filled and run
-through every sign-off group and the project's own checks, as one `make signoff`, in the run
-`signoff_freeze` (`runs/signoff_freeze.rst`). A second `signoff run` on the same GDS, once the
-pending rows under which nothing failed had been removed, gives SIGNOFF OPEN: everything that
-fails is on the pending list. Setup and hold are met in all four modes at
-every corner, the core clock by 0.5 ps at the slow corner, and DRC, LVS, density, antennas,
-IR drop, power, equivalence, the netlist simulations and the crossings pass. Three items stay
-open in `signoff/pending`, each with its figure and cause:
+The chip is not signed off. Release 1.0 is the database of the run `release_1_0`
+(`runs/release_1_0.rst`): the whole flow from a clean checkout on the 52% outline (2700 um
+die), commit 3e23816, with the last ECO stage of commit a53f408 run on its routed database.
+Its sign-off gives SIGNOFF FAIL: 25 groups pass, `slack` and `electrical` are open on the listed rows, and `drc` fails on five TopMetal2 markers. Setup and hold are met in all four modes at every corner, and
+LVS passes 27 of 27; DRC fails TM2.b (2.0 um) at five places, one at the TopMetal2 slot end of each VDD pad beside the strap that the grid stage copies into it. The finish stage filled these slot ends in `signoff_freeze`; this change moved the fix into the grid stage, whose 3 um clearance does not clear the rule, and the marker is left for the next run. Two items stay open in `signoff/pending`, each after three recorded attempts
+(`runs/tdo_attempts.rst`):
 
-- `jtag_tdo` misses 40% of TCK by 1.98 ns at the slow corner in func and bist. The tri-state
-  pad alone takes 4.70 ns into the 10 pF board load, so no layout closes it; it meets at
-  typical and fast.
-- The `jtag_tdo` pad's outside pin carries 10.25 pF, the board's 10 pF and its own 0.25 pF,
-  where the pad's delay tables end at 10 pF.
-- In capture mode at the slow corner, the falling-edge boundary update registers sit 1.31 ns
-  after the mean `jtag_tck` arrival of the port registers, against 1.2 ns.
+- `jtag_tdo` misses 40% of TCK by 1.647 ns at the slow corner in func and bist. TDO changes on
+  the falling TCK edge, and the kit's strongest tri-state pad (30 mA) alone takes 4.48 ns of
+  the 5.0 ns from pin to pin into the board's 10 pF. It meets at typical and fast.
+- The `jtag_tdo` pad's outside pin carries 10.34 pF, the board's 10 pF and the pad's own
+  0.34 pF, where every tri-state pad's delay tables end at 10 pF.
 
-The design is one flat sign-off level, so no separate flat-timing script is needed.
+Two faults of the release database are known and not yet rebuilt. The last ECO stage, as run,
+recreated the die's VSS pin with one shape and lost 218 of its 223 pin shapes, the east VSS pad
+at (2560, 1930) among them; the stage is mended (commit 304d2cd) and the next run of
+`make last-eco` and what follows restores them. The grid stage places the VDD pad strap copy
+clear of VSS only inside the pad, and the last ECO cuts back the VSS strap end that lay under
+it. Both are listed in the release record.
 
-RTL freeze is declared at commit afc3b22. Later RTL changes need a reason from a report, a
-review or a failing test.
-
-`make signoff` runs the sign-off command and the project's scripts and fails at the end if
-any part failed. In `signoff_freeze` it ran on stages from detailed routing on, over the
-global-route database of an earlier run of the same commit, whose scripts and settings have
-not changed since; a run of the whole flow from a clean checkout has not been made on the
-frozen RTL. The bench, coverage and mutant figures are from the same sign-off run.
+The design is one flat sign-off level, so no separate flat-timing script is needed. RTL freeze
+is at commit afc3b22, and the one later RTL change is the TDO pad cell, from the timing report
+of `runs/tdo_attempts.rst`.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
-| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.0005 ns setup on `clk` (`tx_data[0]`); hold +0.056 ns at fast | `runs/signoff_freeze.rst`, afc3b22 RTL, flow of 01729e5 |
-| modes | func, shift, capture, bist closed | setup and hold met in all four at every corner, `jtag_tdo` aside | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
-| JTAG TDO | 40% of TCK | -1.98 ns at the slow corner, pad-bound (listed miss); met at typical and fast | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
-| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5, `make bist-netlist` |
-| logic cells | about 31,000 | 30,126 (sign-off's count, buffers and ties aside) | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
-| utilization | 52% (cells and SRAMs over core less keep-out) | 54.7% on the 1930 um core (command's `utilisation_pct` 59.2%); 52% needs a 1980 um core, 2700 um die | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
-| scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
-| hold buffers | under 8% of cell area | 0.58% (276 delay cells, 4,507 um2) | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
-| static IR drop | 1.6% per rail at the workload's power | 0.55% (6.60 mV) at 136.6 mW | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
-| DRC, LVS | the kit's decks, no waiver | DRC clean (main deck and density; the extra rules are left out above 10,000 cells), LVS 27 of 27 | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
-| testbench | self-checking, against the model | 17 bench items pass; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `runs/signoff_freeze.rst`, afc3b22 RTL, flow 01729e5 |
+| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `release_1_0` |
+| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.028 ns setup at slow (func and bist, worst over the register endpoints); +1.376 ns at fast | `release_1_0` |
+| modes | func, shift, capture, bist closed | setup and hold met in all four at every corner, `jtag_tdo` aside; hold +0.058 ns at fast, +0.062 ns at slow, worst over the modes | `release_1_0` |
+| JTAG TDO | 40% of TCK | -1.647 ns at the slow corner (listed miss, pad-bound); met at typical and fast | `release_1_0`, `runs/tdo_attempts.rst` |
+| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist; every fail flag seen | `release_1_0` |
+| logic cells | about 31,000 | 30,126 (sign-off's count, buffers and ties aside), 780,825 um2 of standard cells | `release_1_0` |
+| utilization | 52% (cells and SRAMs over core less keep-out) | 52.1% (779,143 um2 of cells, 1,058,933 um2 of SRAMs; the command's `utilisation_pct` 56.4%) on the 1980 um core, die 2700 x 2700 um | `release_1_0` |
+| scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `release_1_0` |
+| hold buffers | under 8% of cell area | 0.38% (181 delay cells, 2,956 um2) | `release_1_0` |
+| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times) | VDD 0.58% (6.95 mV), VSS 0.64% (7.74 mV, over four of the five VSS pads, see below), at 138.0 mW with all eight channels on the comb path | `release_1_0` |
+| DRC, LVS | the kit's decks, no waiver | LVS 27 of 27; DRC fails TM2.b at the five VDD pads' slot ends (open, see above); M5.b and TV2 markers of earlier runs are gone with the grid stage's fix; density passes; the extra rules are left out above 10,000 cells | `release_1_0` |
+| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck reads at most 216.4 (SRAM inputs) on the run's first GDS | `release_1_0` |
+| testbench | self-checking, against the model | 17 bench items pass, TAP boundary order included; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `release_1_0` |
 
-Three mutants of all modules and three of the control logic survive. Each changes a register
-that is reloaded, or a path that is used, only where no pin can show the difference (the
-MBIST pass flag before a run, the comb delay line before lock, the second DDR word before the
-FIFO is ready, extra survivor reads on idle slots, the output queue's full case, and the byte
-assembler's skip flag with an invalid slot). The queue never fills in the specified use, so
-the `OUT_DROPS` increment is the one uncovered line pair.
+Six mutants survive, three of all modules and three of the control logic. Each changes a
+register that is reloaded, or a path that is used, only where no pin can show the difference
+(the MBIST pass flag before a run, the comb delay line before lock, the second DDR word before
+the FIFO is ready, extra survivor reads on idle slots, the output queue's full case, and the byte
+assembler's skip flag with an invalid slot). The queue never fills in the specified use, so the
+`OUT_DROPS` increment is the one uncovered line pair.
 
 ## Tools
 
@@ -79,9 +76,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/granville.toml --only lock,design,bench,coverage,mutants`, the
-flow through detailed placement (which fails on an unconstrained endpoint, an unmatched
-constraint, an illegal macro or an unconnected supply), `signoff run --early` on the placed
-database, and the project's floorplan and scan check.
+four-state X check, the flow through detailed placement (which fails on an unconstrained
+endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `signoff run
+--early` on the placed database, and the project's floorplan and scan check.
 
 | target | does |
 |---|---|
@@ -90,21 +87,24 @@ database, and the project's floorplan and scan check.
 | `make bench` | lock, design and bench checks |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in `build/flow` |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, routing layers |
-| `make cts`, `make grt`, `make route`, `make eco`, `make gds`, `make handoff` | the back-end stages (the ECO is a second repair round on the routed database) and the hand-off views in `build/handoff` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the back-end stages; the ECO repairs the routed database again, judging each round on a new extraction |
+| `make eco-timing` | the ECO database timed one mode and corner at a time, for the table of the flow against sign-off |
 | `make scan-shift`, `make bist-netlist`, `make check-layout` | the project's own checks on a database or netlist (`ODB=`, `NETLIST=`) |
 | `make signoff` | the whole sign-off run on the final GDS and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-
+| `make handoff` | the hand-off views in `build/handoff`, after `make signoff` |
+| `make pinout` | `doc/pinout.rst` from the final database, checked against the interface table |
 
 ## Layout of the repository
 
 | folder | holds |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface, integration notes and the design review table |
+| `doc/` | the specification (`plan.rst`), the interface, the pinout, the BSDL description, the integration notes, the test manual and the design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench, the SRAM simulation model and the four-state X check |
 | `model/` | the Python reference model and transmitter |
-| `tests/cases/` | stimulus and expected results generated by `model/make_cases.py` |
+| `tests/cases/` | stimulus and expected results generated by `model/make_cases.py`, and the boundary order written by `scripts/bsdl.py` |
 | `flow/` | synthesis settings, constraints by mode and the project's Tcl stages |
+| `scripts/` | the project's own checks and the scripts that write its tables |
 | `views/` | the process monitor's abstract, Liberty and placeholder-GDS generator |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
