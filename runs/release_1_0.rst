@@ -247,6 +247,16 @@ Own checks
    all floorplan and scan checks pass
    XCHECK PASS
 
+Hand-off views
+--------------
+
+``make handoff`` on the same database wrote every view of the integration notes in 126 s: GDS,
+netlist, LEF abstract, Liberty at slow, typical and fast (one session each), SPEF at each
+corner, the SDC of each mode, the pinout (written and checked against the interface table by
+``scripts/pinout.py``), the chain description, the floorplan figures and the process monitor's
+black-box views. The LEF abstract carries the VSS terminal as the release database has it
+(see above).
+
 What failed or was not run
 --------------------------
 

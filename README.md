@@ -17,11 +17,17 @@ pink, signal pads in green (inputs) and blue (outputs), supply pads in red.
 ## Release 1.0
 
 The chip is not signed off. Release 1.0 is the database of the run `release_1_0`
-(`runs/release_1_0.rst`): the whole flow from a clean checkout on the 52% outline (2700 um
-die), commit 3e23816, with the last ECO stage of commit a53f408 run on its routed database.
-Its sign-off gives SIGNOFF FAIL: 25 groups pass, `slack` and `electrical` are open on the listed rows, and `drc` fails on five TopMetal2 markers. Setup and hold are met in all four modes at every corner, and
-LVS passes 27 of 27; DRC fails TM2.b (2.0 um) at five places, one at the TopMetal2 slot end of each VDD pad beside the strap that the grid stage copies into it. The finish stage filled these slot ends in `signoff_freeze`; this change moved the fix into the grid stage, whose 3 um clearance does not clear the rule, and the marker is left for the next run. Two items stay open in `signoff/pending`, each after three recorded attempts
-(`runs/tdo_attempts.rst`):
+(`runs/release_1_0.rst`, git tag `release-1.0`): the whole flow from a clean checkout on the
+52% outline (2700 um die), commit 3e23816, with the last ECO stage of commit a53f408 run on its
+routed database.
+Its sign-off gives SIGNOFF FAIL: 25 groups pass, `slack` and `electrical` are open on the
+listed rows, and `drc` fails. Setup and hold are met in all four modes at every corner, and LVS
+passes 27 of 27. DRC fails TM2.b (2.0 um) at five places, one at the TopMetal2 slot end of each
+VDD pad beside the strap that the grid stage copies into it. The finish stage filled these slot
+ends in `signoff_freeze`; this change moved that fix into the grid stage, whose 3 um clearance
+does not clear the rule, and the markers are left for the next run. Two items stay open in
+`signoff/pending`: the TDO timing, after three recorded attempts (`runs/tdo_attempts.rst`),
+and the TDO pad's load, which no tri-state pad of the kit covers:
 
 - `jtag_tdo` misses 40% of TCK by 1.647 ns at the slow corner in func and bist. TDO changes on
   the falling TCK edge, and the kit's strongest tri-state pad (30 mA) alone takes 4.48 ns of
