@@ -57,7 +57,7 @@ of `runs/tdo_attempts.rst`.
 | utilization | 52% (cells and SRAMs over core less keep-out) | 52.1% (779,143 um2 of cells, 1,058,933 um2 of SRAMs; the command's `utilisation_pct` 56.4%) on the 1980 um core, die 2700 x 2700 um | `release_1_0` |
 | scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `release_1_0` |
 | hold buffers | under 8% of cell area | 0.38% (181 delay cells, 2,956 um2) | `release_1_0` |
-| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times) | VDD 0.58% (6.95 mV), VSS 0.64% (7.74 mV, over four of the five VSS pads, see below), at 138.0 mW with all eight channels on the comb path | `release_1_0` |
+| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times) | VDD 0.58% (6.95 mV), VSS 0.64% (7.74 mV, over four of the five VSS pads, see above), at 138.0 mW with all eight channels on the comb path | `release_1_0` |
 | DRC, LVS | the kit's decks, no waiver | LVS 27 of 27; DRC fails TM2.b at the five VDD pads' slot ends (open, see above); M5.b and TV2 markers of earlier runs are gone with the grid stage's fix; density passes; the extra rules are left out above 10,000 cells | `release_1_0` |
 | antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck reads at most 216.4 (SRAM inputs) on the run's first GDS | `release_1_0` |
 | testbench | self-checking, against the model | 17 bench items pass, TAP boundary order included; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `release_1_0` |
