@@ -131,7 +131,7 @@ $(FLOW_BUILD)/7_last_eco.odb: $(FLOW_BUILD)/7_eco.odb \
     $(addprefix $(FLOW_SCRIPTS)/,last_eco.tcl timed_stage.tcl detailed_route.tcl report.tcl)
 	$(call run_stage,7_last_eco,$(OPENROAD) $(FLOW_SCRIPTS)/last_eco.tcl)
 
-# The ECO database timed one mode and one corner at a time, as sign-off times it, for the run
+# The last ECO database timed one mode and one corner at a time, as sign-off times it, for the run
 # record's table of the flow's last slack against sign-off's.
 TIMING_CORNERS = slow typ fast
 TIMING_FILES = $(foreach mode,$(SDC_MODES),$(foreach corner,$(TIMING_CORNERS),\

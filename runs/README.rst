@@ -43,6 +43,8 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``release_1_0``        ECO            -1.647 tdo -3.446    +0.058    0        0         779,143
 ``release_1_0``        first sign-off -1.647 tdo in record  not kept  n/a      not run   not kept
 ``release_1_0``        last ECO       -1.647 tdo -3.448    +0.058    0        0         779,143
+``release_1_0``        sign-off 2     not kept   in record  not kept  n/a      not run   not kept
+``release_1_0``        last ECO, pin  -1.647 tdo -3.448    +0.058    0        0         779,143
 ``release_1_0``        sign-off       -1.647 tdo in record  +0.058   n/a      5         780,825
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
@@ -81,7 +83,8 @@ the worst setup is ``jtag_tdo``; hold is the fast corner's worst over all modes.
 The ``outline_52`` rows are a trial from floorplan to global route at the 52% outline (1980 um
 core, 2700 um die) on the frozen netlist. The ``release_1_0`` rows are the release run from a
 clean checkout on that outline, with the 30 mA TDO pad: the first sign-off found the EXTEST
-register's port skew and a VDD to VSS short, which the last ECO stage fixed, and the second
-sign-off ended in SIGNOFF FAIL on five TM2.b markers at the VDD pads' slot ends, with
+register's port skew and a VDD to VSS short, which the last ECO stage fixed. A second sign-off,
+stopped once routing had failed, still found the short in the VSS pin shape; the stage then cut
+the pin shape too and ran again, and the final sign-off ended in SIGNOFF FAIL on five TM2.b markers at the VDD pads' slot ends, with
 ``jtag_tdo`` and its pad load open as listed. Its hold figure is the fast corner's worst over
 all modes; the ``clk`` group meets setup by 28 ps at the slow corner.

@@ -261,6 +261,7 @@ What failed or was not run
 --------------------------
 
 - DRC fails TM2.b at the five VDD pad slot ends (above), so the run's verdict is SIGNOFF FAIL.
+  The markers were added to ``signoff/pending`` after the run, with their figure and cause.
 - ``jtag_tdo`` at 40% of TCK and its pad's 10.34 pF stay open, after three attempts.
 - The die's VSS terminal lost 218 pin shapes in the last ECO; the stage is mended, not rerun.
 - The grid stage's placement of the VDD pad strap copy, clear of VSS only inside the pad, is

@@ -78,6 +78,29 @@ foreach swire [[$block findNet VDD] getSWires] {
     }
   }
 }
+# a VSS box cut back from every VDD shape of its layer that it overlaps outside the core
+proc cut_back { layer x1 y1 x2 y2 } {
+  global vdd_shapes core_box ring_spacing
+  foreach vdd $vdd_shapes {
+    if { [$vdd getTechLayer] ne $layer || [$vdd xMin] >= $x2 || [$vdd xMax] <= $x1
+         || [$vdd yMin] >= $y2 || [$vdd yMax] <= $y1 } {
+      continue
+    }
+    if { [$vdd xMin] >= [$core_box xMax] } {
+      set x2 [expr { [$vdd xMin] - $ring_spacing }]
+    } elseif { [$vdd xMax] <= [$core_box xMin] } {
+      set x1 [expr { [$vdd xMax] + $ring_spacing }]
+    } elseif { [$vdd yMin] >= [$core_box yMax] } {
+      set y2 [expr { [$vdd yMin] - $ring_spacing }]
+    } elseif { [$vdd yMax] <= [$core_box yMin] } {
+      set y1 [expr { [$vdd yMax] + $ring_spacing }]
+    } else {
+      utl::error FLW 804 "VSS shape at ($x1 $y1) crosses VDD inside the core"
+    }
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
 set trimmed 0
 foreach swire [[$block findNet VSS] getSWires] {
   foreach shape [$swire getWires] {
@@ -85,35 +108,19 @@ foreach swire [[$block findNet VSS] getSWires] {
          || [$shape getWireShapeType] ne "STRIPE" } {
       continue
     }
-    lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
-    foreach vdd $vdd_shapes {
-      if { [$vdd getTechLayer] ne [$shape getTechLayer] || [$vdd xMin] >= $x2 || [$vdd xMax] <= $x1
-           || [$vdd yMin] >= $y2 || [$vdd yMax] <= $y1 } {
-        continue
-      }
-      if { [$vdd xMin] >= [$core_box xMax] } {
-        set x2 [expr { [$vdd xMin] - $ring_spacing }]
-      } elseif { [$vdd xMax] <= [$core_box xMin] } {
-        set x1 [expr { [$vdd xMax] + $ring_spacing }]
-      } elseif { [$vdd yMin] >= [$core_box yMax] } {
-        set y2 [expr { [$vdd yMin] - $ring_spacing }]
-      } elseif { [$vdd yMax] <= [$core_box yMin] } {
-        set y1 [expr { [$vdd yMax] + $ring_spacing }]
-      } else {
-        utl::error FLW 804 "VSS strap at ([$shape xMin] [$shape yMin]) crosses VDD inside the core"
-      }
-    }
-    if { [list $x1 $y1 $x2 $y2] ne [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
-      set layer [$shape getTechLayer]
+    set layer [$shape getTechLayer]
+    set old [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    set new [cut_back $layer {*}$old]
+    if { $new ne $old } {
       utl::info FLW 805 [format "VSS strap on %s cut back to (%.2f %.2f) (%.2f %.2f)" [$layer getName] \
-        [expr { $x1 / double($dbu) }] [expr { $y1 / double($dbu) }] [expr { $x2 / double($dbu) }] \
-        [expr { $y2 / double($dbu) }]]
+        {*}[lmap value $new { expr { $value / double($dbu) } }]]
       odb::dbSBox_destroy $shape
-      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+      odb::dbSBox_create $swire $layer {*}$new STRIPE
       incr trimmed
     }
   }
 }
+
 # The grid's straps are also the die's supply pins, so the pin shape of the strap is cut back
 # alike. A pin holds several shapes, the supply pads' among them, and every other shape is
 # kept as it was.
@@ -123,30 +130,12 @@ foreach bpin [$vss_term getBPins] {
   set cut 0
   foreach box [$bpin getBoxes] {
     set layer [$box getTechLayer]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-    if { ![string match TopMetal* [$layer getName]] } {
-      lappend shapes [list $layer $x1 $y1 $x2 $y2]
-      continue
-    }
-    foreach vdd $vdd_shapes {
-      if { [$vdd getTechLayer] ne $layer || [$vdd xMin] >= $x2 || [$vdd xMax] <= $x1
-           || [$vdd yMin] >= $y2 || [$vdd yMax] <= $y1 } {
-        continue
-      }
-      if { [$vdd xMin] >= [$core_box xMax] } {
-        set x2 [expr { [$vdd xMin] - $ring_spacing }]
-      } elseif { [$vdd xMax] <= [$core_box xMin] } {
-        set x1 [expr { [$vdd xMax] + $ring_spacing }]
-      } elseif { [$vdd yMin] >= [$core_box yMax] } {
-        set y2 [expr { [$vdd yMin] - $ring_spacing }]
-      } elseif { [$vdd yMax] <= [$core_box yMin] } {
-        set y1 [expr { [$vdd yMax] + $ring_spacing }]
-      }
-    }
-    if { [list $x1 $y1 $x2 $y2] ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+    set old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set new [expr { [string match TopMetal* [$layer getName]] ? [cut_back $layer {*}$old] : $old }]
+    if { $new ne $old } {
       incr cut
     }
-    lappend shapes [list $layer $x1 $y1 $x2 $y2]
+    lappend shapes [concat [list $layer] $new]
   }
   if { $cut } {
     set status [$bpin getPlacementStatus]

@@ -25,7 +25,8 @@ listed rows, and `drc` fails. Setup and hold are met in all four modes at every 
 passes 27 of 27. DRC fails TM2.b (2.0 um) at five places, one at the TopMetal2 slot end of each
 VDD pad beside the strap that the grid stage copies into it. The finish stage filled these slot
 ends in `signoff_freeze`; this change moved that fix into the grid stage, whose 3 um clearance
-does not clear the rule, and the markers are left for the next run. Two items stay open in
+does not clear the rule. The markers are left for the next run and are now listed in
+`signoff/pending`, which the run read without that row, hence its FAIL. Two items stay open in
 `signoff/pending`: the TDO timing, after three recorded attempts (`runs/tdo_attempts.rst`),
 and the TDO pad's load, which no tri-state pad of the kit covers:
 
