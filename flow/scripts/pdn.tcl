@@ -64,6 +64,11 @@ proc via_master { via } {
 # (TM2.b, 2.0 um), so a copy on TopMetal2 ends SLOT_CLEARANCE short of the slots' ends. The
 # slot places, in the pad's own coordinates, are those of the kit's sg13g2_IOPadVdd layout
 # (x 25.83 to 30.83 and 49.16 to 54.17 um, y 3 to 141.5 um).
+# A via is copied only where it lies on the copy as cut back. The model's TopVia2 array on
+# the pad's TopMetal1 pin is 18 um long and would reach 1.3 um into the slot's end past the
+# cut-back copy (a 0.84 um notch, TM2.b, at each VDD pad of run release_1_0); the pad joins
+# that pin to its TopMetal2 with its own TopVia2, and the copy overlaps the pad's TopMetal2
+# beyond the slots.
 set slot_clearance [expr { round(3.0 * $dbu) }]
 set top_metal2 [$tech findLayer TopMetal2]
 proc place_rect { inst x1 y1 x2 y2 } {
@@ -107,6 +112,7 @@ set core_box [$block getCoreArea]
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set pad_straps {}
+set pad_copies {}
 set vdd_vias {}
 foreach swire [$vdd getSWires] {
   foreach shape [$swire getWires] {
@@ -225,19 +231,105 @@ foreach inst [$block getInsts] {
   }
   set swire [odb::dbSWire_create $vdd ROUTED]
   odb::dbSBox_create $swire [$model getTechLayer] {*}$strap STRIPE
+  lappend pad_copies [concat [list [$model getTechLayer]] $strap]
   set copied 0
+  set left_out 0
+  lassign $strap sx1 sy1 sx2 sy2
   foreach via $vdd_vias {
     set master [expr { [$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia] }]
     if { [overlaps $via [$model xMin] [$model yMin] [$model xMax] [$model yMax]]
          && [$model getTechLayer] in [list [$master getTopLayer] [$master getBottomLayer]] } {
+      if { [$via xMin] + $dx < $sx1 || [$via xMax] + $dx > $sx2
+           || [$via yMin] + $dy < $sy1 || [$via yMax] + $dy > $sy2 } {
+        incr left_out
+        continue
+      }
       lassign [$via getViaXY] x y
       odb::dbSBox_create $swire $master [expr { $x + $dx }] [expr { $y + $dy }] STRIPE
       incr copied
     }
   }
-  utl::info FLW 152 "[$inst getName]: strap on [[$model getTechLayer] getName] with $copied vias,\
-    from ([join [lmap v $strap { expr { $v / double($dbu) } }] { }])"
+  utl::info FLW 152 "[$inst getName]: strap on [[$model getTechLayer] getName] with $copied vias\
+    ($left_out off the cut-back copy left out), from\
+    ([join [lmap v $strap { expr { $v / double($dbu) } }] { }])"
 }
+
+# VSS strap ends under a VDD pad strap
+# The copies lie clear of the VSS shapes inside their pads, but not of the VSS core straps,
+# whose ends pdngen runs over the outer (VDD) ring to the ring's edge. On the 2700 um die
+# such an end lay under the copy for u_pad_vdd_e0, a VDD to VSS short. A VSS strap end that
+# overlaps a copy is cut back to RING_SPACING short of it, so that it ends on its own ring.
+# The straps are also the die's supply pins, so the strap's pin shape is cut back alike; a
+# pin holds several shapes, the supply pads' among them, and every other shape is kept.
+set ring_spacing [expr { round(4.0 * $dbu) }]
+proc cut_back { layer x1 y1 x2 y2 } {
+  global pad_copies core_box ring_spacing
+  foreach copy $pad_copies {
+    lassign $copy copy_layer cx1 cy1 cx2 cy2
+    if { $copy_layer ne $layer || $cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1 } {
+      continue
+    }
+    if { $cx1 >= [$core_box xMax] } {
+      set x2 [expr { $cx1 - $ring_spacing }]
+    } elseif { $cx2 <= [$core_box xMin] } {
+      set x1 [expr { $cx2 + $ring_spacing }]
+    } elseif { $cy1 >= [$core_box yMax] } {
+      set y2 [expr { $cy1 - $ring_spacing }]
+    } elseif { $cy2 <= [$core_box yMin] } {
+      set y1 [expr { $cy2 + $ring_spacing }]
+    } else {
+      utl::error FLW 154 "VDD pad strap at ([expr { $cx1 / double($::dbu) }]\
+        [expr { $cy1 / double($::dbu) }]) reaches into the core"
+    }
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+set trimmed 0
+foreach swire [$vss getSWires] {
+  foreach shape [$swire getWires] {
+    if { [$shape isVia] || ![string match TopMetal* [[$shape getTechLayer] getName]] } {
+      continue
+    }
+    set layer [$shape getTechLayer]
+    set old [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    set new [cut_back $layer {*}$old]
+    if { $new ne $old } {
+      utl::info FLW 155 [format "VSS strap on %s cut back to (%.2f %.2f) (%.2f %.2f)" [$layer getName] \
+        {*}[lmap value $new { expr { $value / double($dbu) } }]]
+      set type [$shape getWireShapeType]
+      odb::dbSBox_destroy $shape
+      odb::dbSBox_create $swire $layer {*}$new $type
+      incr trimmed
+    }
+  }
+}
+set pin_shapes 0
+set pin_count 0
+foreach bpin [[$block findBTerm VSS] getBPins] {
+  set shapes {}
+  set cut 0
+  foreach box [$bpin getBoxes] {
+    set layer [$box getTechLayer]
+    set old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set new [expr { [string match TopMetal* [$layer getName]] ? [cut_back $layer {*}$old] : $old }]
+    if { $new ne $old } {
+      incr cut
+    }
+    lappend shapes [concat [list $layer] $new]
+  }
+  if { $cut } {
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set new_pin [odb::dbBPin_create [$block findBTerm VSS]]
+    foreach shape $shapes {
+      odb::dbBox_create $new_pin {*}$shape
+    }
+    $new_pin setPlacementStatus $status
+    incr pin_shapes $cut
+  }
+  incr pin_count [llength $shapes]
+}
+utl::info FLW 156 "$trimmed VSS strap ends and $pin_shapes of $pin_count VSS pin shapes cut back"
 
 # one TopVia2 array for each crossing
 # Where a core strap meets the ring beside a pad connection, pdngen (or a VDD pad strap's
