@@ -478,8 +478,8 @@ Floorplan
 Outline
 ~~~~~~~
 
-The die is a 2650 um square and the core a 1930 um square. Each die edge is 360 um from the
-core:
+The die is a 2700 um square and the core a 1980 um square (1980.72 um tall, a whole number of
+rows). Each die edge is 360 um from the core:
 
 =================================== =======
 band                                width
@@ -489,19 +489,24 @@ pad cells (``sg13g2_IOPad*``)       180 um
 gap for the core ring               40 um
 =================================== =======
 
-so the core side is 2650 - 2 x 360 = 1930 um. Between the 180 um corner cells each side has
-2010 um for 20 pad positions of 80 um, and I/O filler closes the gaps. The kit's supply pads
-need a filler where they would abut another pad. These figures are the trial outline, which is
-fixed at RTL freeze from the measured cell area (see Utilization).
+so the core side is 2700 - 2 x 360 = 1980 um. Between the 180 um corner cells each side has
+2060 um for 20 pad positions of 80 um, and I/O filler closes the gaps. The kit's supply pads
+need a filler where they would abut another pad. The outline was set at RTL freeze from the
+measured cell area (see Utilization); the layouts before that used a trial outline of a
+1930 um core on a 2650 um die. The floorplan scripts place pads, channels, spine and SRAM rows
+by query of the outline, and the positions below are those of the floorplan stage at the
+1980 um core.
 
 Coordinates below are in micrometres from the core's south-west corner.
 
 Keep-out
 ~~~~~~~~
 
-The keep-out is a tenth of the core area, 0.1 x 1930 x 1930 = 372,490 um2, taken as a
-610 x 610 um square (372,100 um2) at the north-east core corner (x and y 1320 to 1930). It holds
-the ``process_monitor`` macro, whose abstract has OBS on Metal1 to Metal5 and the pins
+The keep-out is a tenth of the core area, 0.1 x 1980 x 1980.72 = 392,183 um2, taken as a
+square of 626.3 um at the north-east core corner. Placement blockage and obstructions cover it
+from x 1353.6 and y 1353.2 (the site and row grid) to the core's corner, and the Metal3 to
+Metal5 obstructions reach 2 um further, so that no via lands at its edge. It holds the
+``process_monitor`` macro (610 x 610 um, at x 1370 and y 1370.7), whose abstract has OBS on Metal1 to Metal5 and the pins
 ``PAD_A``, ``PAD_B``, ``VDD`` and ``VSS`` on TopMetal1. No standard cell is placed there, and only
 TopMetal1 and TopMetal2 of the chip cross it. The monitor's pads ``pmon_a`` and ``pmon_b`` are
 the two eastmost positions of the north edge.
@@ -514,28 +519,28 @@ cell, by name, with the monitor's layout.
 SRAMs
 ~~~~~
 
-The eleven macros (702.83 x 136.97 um) stand in two columns, west x 250 to 953 and east
-x 1093 to 1796, with a 140 um spine between them. Rows face 100 um logic channels in pairs.
+The eleven macros (702.83 x 136.97 um) stand in two columns, west x 276.5 to 979.3 and east
+x 1119.4 to 1822.2, with a 140 um spine between them. Rows face 97 um logic channels in pairs.
 The lower row of a pair is mirrored (MX, pins up) and the upper row is R0 (pins down), so both
-rows have their pins on the channel. Pairs are 20 um apart.
+rows have their pins on the channel. Pairs are 33 um apart.
 
 ===== ============ ====== ============ ===============
 row   y            orient west         east
 ===== ============ ====== ============ ===============
-F     1255 - 1392  R0     context 2    none, keep-out
-E     1018 - 1155  MX     context 0    context 1
-D     861 - 998    R0     survivor 3   survivor 0
-C     624 - 761    MX     survivor 2   survivor 1
-B     467 - 604    R0     survivor 4   survivor 7
-A     230 - 367    MX     survivor 5   survivor 6
+F     1285 - 1422  R0     context 2    none, keep-out
+E     1051 - 1188  MX     context 0    context 1
+D     881 - 1018   R0     survivor 3   survivor 0
+C     646 - 783    MX     survivor 2   survivor 1
+B     476 - 613    R0     survivor 4   survivor 7
+A     242 - 379    MX     survivor 5   survivor 6
 ===== ============ ====== ============ ===============
 
 ======== ============ ========================================================
 channel  y            contents
 ======== ============ ========================================================
-3        1155 - 1255  context macro pins, ``trellis`` at the spine end
-2        761 - 861    survivors 0 to 3, their BIST comparators
-1        367 - 467    survivors 4 to 7, their BIST comparators
+3        1188 - 1285  context macro pins, ``trellis`` at the spine end
+2        783 - 881    survivors 0 to 3, their BIST comparators
+1        379 - 476    survivors 4 to 7, their BIST comparators
 ======== ============ ========================================================
 
 Survivor macro m takes 16 bits from macro m - 1. In this order every hop crosses a channel or
@@ -551,12 +556,12 @@ The logic follows the data from the west pads to the east pads.
 ============= ======================== ===========================================================
 region        extent                   contents
 ============= ======================== ===========================================================
-west strip    x < 250                  ``rx_capture``, ``input_fifo``, ``rx_clk`` tree
-north-west    y > 1392, x < 1320       ``frontend``, ``branch_metrics``
+west strip    x < 276                  ``rx_capture``, ``input_fifo``, ``rx_clk`` tree
+north-west    y > 1422, x < 1354       ``frontend``, ``branch_metrics``
 channels      see SRAMs                ``trellis``, survivor datapath, BIST comparators
-spine         x 953 - 1093             ``clk`` trunk, MBIST address and data broadcast
-east strip    x > 1796, y < 1320       ``byte_assembler``, ``tx_interface``
-south band    y < 230                  ``spi_regs``, ``jtag_tap``, ``mbist``
+spine         x 979 - 1119             ``clk`` trunk, MBIST address and data broadcast
+east strip    x > 1822, y < 1353       ``byte_assembler``, ``tx_interface``
+south band    y < 242                  ``spi_regs``, ``jtag_tap``, ``mbist``
 ============= ======================== ===========================================================
 
 Boundary-scan cells sit beside their pads.
@@ -590,8 +595,9 @@ Pin sides
      - VDD, VSS, 3 I/O supply
      - 2
 
-The east edge below the keep-out runs from die y 320 to 1680, room for 1360 / 80 = 17 pads, and
-holds the 15 outputs and one VSS. Reserved positions hold I/O filler with no bond pad.
+The east edge below the keep-out runs from die y 320 to 1716, room for 1396 / 80 = 17 pads, and
+holds the 15 outputs and one VSS (the pinout gives the placed positions). Reserved positions
+hold I/O filler with no bond pad.
 
 Utilization
 ~~~~~~~~~~~
@@ -602,22 +608,23 @@ the core area less the keep-out. The target is 52%, measured by the project's fl
 ================================================ ==============
 item                                             area (um2)
 ================================================ ==============
-core, 1930 x 1930                                3,724,900
-keep-out, 610 x 610                              372,100
-core less keep-out                               3,352,800
+core, 1980 x 1980.72                             3,921,826
+keep-out, a tenth of the core                    392,183
+core less keep-out                               3,529,643
 SRAMs, 11 x 96,267 (kit's Liberty)               1,058,933
-52% of the core less keep-out                    1,743,456
-left for standard cells                          684,523
+52% of the core less keep-out                    1,835,414
+left for standard cells                          776,481
 ================================================ ==============
 
 The command's ``utilisation_pct`` counts cells and macros, the monitor's 372,100 um2 included,
-over the whole core. At the target it reads (1,743,456 + 372,100) / 3,724,900 = 56.8%, about
-5 points higher, and it is reported beside the project's figure. At RTL freeze the core side
-becomes the square root of (A + 1,058,933 um2) / (0.52 x 0.9), with A the measured
-standard-cell area after scan and repair. The estimate of 0.6 mm2 gives about 1880 um. The
-first whole sign-off run measured 775,656 um2, which gives a core of 1980 um and a die of
-2700 um. The trial outline of 1930 um holds 54.7%, inside the tolerance of 3 points, so the
-layouts so far keep it until the outline is set in the limits.
+over the whole core. At the target it reads (1,835,414 + 372,100) / 3,921,826 = 56.3%, about
+4 points higher, and it is reported beside the project's figure. The core side was set at RTL
+freeze as the square root of (A + 1,058,933 um2) / (0.52 x 0.9), with A the measured
+standard-cell area after scan and repair: the final database of the run ``signoff_freeze``
+measured 775,407 um2, which gives 1980 um and a die of 2700 um (7,290,000 um2). The trial
+outline of 1930 um held 54.7% and fails the check's tolerance of one point. The release run's
+measured figure is in the README's target table; the check judges it on the routed database
+only, since the tree and repairs add area after placement.
 
 Clocking
 --------
@@ -677,8 +684,9 @@ core                                               120 mW
 ================================================== ==========
 
 The SRAM energies are typical figures from the kit's Liberty. Sync slots make no access, so
-56 mW is an upper bound. The logic figure, and with it the total, is an estimate, to be replaced
-by the power measured from the workload run. At 120 mW the core draws 100 mA, 20 mA for each of
+56 mW is an upper bound. The logic figure, and with it the total, is an estimate made before
+layout; the power measured from the workload run on the release database, and the drop of
+each rail at it, are in the README's target table. At the estimated 120 mW the core draws 100 mA, 20 mA for each of
 the five VDD pads, and 19.2 mV at 100 mA allows an effective grid resistance of about 0.19 ohm.
 
 Budgets
@@ -725,7 +733,8 @@ All figures are at the slow corner (1.08 V, 125 C) unless stated, with 0.22 ns s
        a timing run on the database of the run ``signoff_freeze`` gave 0.150 ns less miss
        with it (``runs/tdo_attempts.rst``), so ``jtag_tdo`` uses ``sg13g2_IOPadTriOut30mA``.
    * - hold buffers
-     - Under 8% of the standard-cell area, about 48,000 um2 at the estimated 0.6 mm2. The
+     - Under 8% of the standard-cell area, about 48,000 um2 at the estimated 0.6 mm2 (the
+       release run's share is in the README's target table). The
        shares are the 16 DDR delays, the macro inputs that the early clock leaves short, and
        hold in shift at the fast corner between neighbouring chain flops, the largest and
        least known.
@@ -741,7 +750,8 @@ All figures are at the slow corner (1.08 V, 125 C) unless stated, with 0.22 ns s
    * - area
      - About 0.6 mm2 of standard cells after scan and repair (estimate) plus 1.059 mm2 of
        SRAM (kit's Liberty) is 1.66 mm2, 49.5% of the trial core less the keep-out. The
-       outline is set at RTL freeze so that the measured area gives 52%.
+       outline was set at RTL freeze from the measured area (0.775 mm2), so that it gives
+       52% (see Utilization).
 
 The figures that the sign-off command does not measure are checked by the project's own
 scripts: utilization as defined above, keep-out contents, pin sides, chain count and balance,
