@@ -519,28 +519,48 @@ cell, by name, with the monitor's layout.
 SRAMs
 ~~~~~
 
-The eleven macros (702.83 x 136.97 um) stand in two columns, west x 276.5 to 979.3 and east
-x 1119.4 to 1822.2, with a 140 um spine between them. Rows face 97 um logic channels in pairs.
+The eleven macros (702.83 x 136.97 um) stand in two columns, west x 250 to 953 and east
+x 1093 to 1796, with a 140 um spine between them. Rows face 100 um logic channels in pairs.
 The lower row of a pair is mirrored (MX, pins up) and the upper row is R0 (pins down), so both
-rows have their pins on the channel. Pairs are 33 um apart.
+rows have their pins on the channel. Pairs are 20 um apart.
+
+These positions, and the two tables below, are the plan's, drawn on the trial outline (1930 um
+core). The floorplan stage and the floorplan check both read them from here and scale them to
+the core: the spine's and the channels' centres move by 1980 / 1930, while the spine's and
+the channels' widths stay. On the 1980 um core the floorplan stage placed the rows as follows
+(core coordinates, snapped to the row and site grid):
+
+===== =============== =====================================
+row   y (as placed)   columns (as placed)
+===== =============== =====================================
+F     1285.2 - 1422.2 west x 276.5 - 979.3
+E     1050.8 - 1187.8 west x 276.5 - 979.3, east 1119.4 - 1822.2
+D     880.7 - 1017.7  west and east as in E
+C     646.4 - 783.4   west and east as in E
+B     476.3 - 613.3   west and east as in E
+A     241.9 - 378.9   west and east as in E
+===== =============== =====================================
+
+The channels are then 97.4 um wide between the rows, pairs 33.1 um apart, and the spine runs
+from x 979.3 to 1119.4. The plan's tables follow.
 
 ===== ============ ====== ============ ===============
 row   y            orient west         east
 ===== ============ ====== ============ ===============
-F     1285 - 1422  R0     context 2    none, keep-out
-E     1051 - 1188  MX     context 0    context 1
-D     881 - 1018   R0     survivor 3   survivor 0
-C     646 - 783    MX     survivor 2   survivor 1
-B     476 - 613    R0     survivor 4   survivor 7
-A     242 - 379    MX     survivor 5   survivor 6
+F     1255 - 1392  R0     context 2    none, keep-out
+E     1018 - 1155  MX     context 0    context 1
+D     861 - 998    R0     survivor 3   survivor 0
+C     624 - 761    MX     survivor 2   survivor 1
+B     467 - 604    R0     survivor 4   survivor 7
+A     230 - 367    MX     survivor 5   survivor 6
 ===== ============ ====== ============ ===============
 
 ======== ============ ========================================================
 channel  y            contents
 ======== ============ ========================================================
-3        1188 - 1285  context macro pins, ``trellis`` at the spine end
-2        783 - 881    survivors 0 to 3, their BIST comparators
-1        379 - 476    survivors 4 to 7, their BIST comparators
+3        1155 - 1255  context macro pins, ``trellis`` at the spine end
+2        761 - 861    survivors 0 to 3, their BIST comparators
+1        367 - 467    survivors 4 to 7, their BIST comparators
 ======== ============ ========================================================
 
 Survivor macro m takes 16 bits from macro m - 1. In this order every hop crosses a channel or
@@ -551,7 +571,8 @@ oldest age, is nearest the east strip.
 Logic regions
 ~~~~~~~~~~~~~
 
-The logic follows the data from the west pads to the east pads.
+The logic follows the data from the west pads to the east pads. Extents are those of the
+1980 um core, from the rows as placed.
 
 ============= ======================== ===========================================================
 region        extent                   contents
