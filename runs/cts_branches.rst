@@ -25,18 +25,18 @@ Figures are the flow's own, func mode at the slow corner with one corner loaded 
 says otherwise. At global route they come from the saved guides read in a separate session,
 which suits the comparison better than the absolute values.
 
-=========================================== ============ ============ ============ ============
-item                                        tree, before tree, after   route, before route, after
-=========================================== ============ ============ ============ ============
-``jtag_tdo`` setup (ns)                     -4.022       -2.038       -3.825       -2.083
-``tx_*`` hold, slow (ns)                    -0.689       +2.025       +0.550       +1.958
-worst clock-pin slew, typical (ps)          528.8        61.3         209          59.3
-``rx_clk`` falling-edge registers from mean 1.19         0.09         1.14         0.14
-``tx_clk`` divider from mean, shift (ns)    1.337        0.333        1.429        0.524
-``clk`` setup, flow report (ns)             +0.067       +0.063       +0.034       +0.04
-hold buffers (share of cell area)           180 (0.38%)  200 (0.42%)  294 (0.62%)  391 (0.82%)
-cell area (um2)                             766,459      769,692      770,325      775,175
-=========================================== ============ ============ ============ ============
+============================================ ============ ============ ============= ============
+item                                         tree, before tree, after   route, befor e route, after
+============================================ ============ ============ ============= ============
+``jtag_tdo`` setup (ns)                      -4.022       -2.038       -3.825        -2.083
+``tx_*`` hold, slow (ns)                     -0.689       +2.025       +0.550        +1.958
+worst clock-pin slew, typical (ps)           528.8        61.3         209           59.3
+``rx_clk`` falling-edge registers from mean  1.19         0.09         1.14          0.14
+``tx_clk`` divider from mean, shift (ns)     1.337        0.333        1.429         0.524
+``clk`` setup, flow report (ns)              +0.067       +0.063       +0.034        +0.04
+hold buffers (share of cell area)            180 (0.38%)  200 (0.42%)  294 (0.62%)   391 (0.82%)
+cell area (um2)                              766,459      769,692      770,325       775,175
+============================================ ============ ============ ============= ============
 
 ``jtag_tdo`` still misses, and no tree can close it. Of the 5.0 ns from the falling TCK edge
 to 40% of TCK at the slow corner, the TCK pad's falling edge takes 1.33 ns, the branch 0.26 ns,

@@ -116,16 +116,16 @@ through a registered one-hot select.
 The density check passed with the new fill. The main DRC deck found, with the kit's bond-pad
 markers (``Pad.fR_*``, 914) noted and not counted by sign-off:
 
-=========== ======= =============================================================================
-rule        markers place and cause
-=========== ======= =============================================================================
-M5.b        1,538   0.18 um between a rail's stacked-via landing and the Metal5 strap of the same
-                    net above it, wherever a TopMetal1 strap crosses such a rail
-TV2.a, TV2.b 10, 10 two TopVia2 arrays of VDD over each other where a core strap meets the ring
-                    beside the west VDD pad connection
-TM2.b       5       pdngen's TopMetal2 connection from the ring to a supply pad, 0.84 um from a
-                    notch in the pad's own TopMetal2
-=========== ======= =============================================================================
+============ ======= =============================================================================
+rule         markers place and cause
+============ ======= =============================================================================
+M5.b         1,538   0.18 um between a rail's stacked-via landing and the Metal5 strap of the same
+                     net above it, wherever a TopMetal1 strap crosses such a rail
+TV2.a, TV2.b  10, 10 two TopVia2 arrays of VDD over each other where a core strap meets the ring
+                     beside the west VDD pad connection
+TM2.b        5       pdngen's TopMetal2 connection from the ring to a supply pad, 0.84 um from a
+                     notch in the pad's own TopMetal2
+============ ======= =============================================================================
 
 The finish stage now fills the M5.b gaps and removes the smaller of two overlapping TopVia2
 arrays. The TM2.b markers are left for the grid's pad connections. The extra rules that had
@@ -133,15 +133,15 @@ finished (five of six parts) found nothing. LVS passed 27 of 27 items.
 
 Density before and after fill, from the kit's density deck on the whole die of this run:
 
-=========== ======== ======== ==================================================
-layer       before   after    limits
-=========== ======== ======== ==================================================
-Activ       32.76%   39.35%   35 to 55%, 800 um windows 25 to 65% (lowest 34.0%)
-GatPoly     12.53%   17.78%   at least 15%
-Metal1      30.06%   48.47%   35 to 60%
-Metal2      24.62%   36.06%   35 to 60%
-Metal3 to 5 41 to 43% same    35 to 60%
-=========== ======== ======== ==================================================
+=========== ========= ======== ==================================================
+layer       before    after    limits
+=========== ========= ======== ==================================================
+Activ       32.76%    39.35%   35 to 55%, 800 um windows 25 to 65% (lowest 34.0%)
+GatPoly     12.53%    17.78%   at least 15%
+Metal1      30.06%    48.47%   35 to 60%
+Metal2      24.62%    36.06%   35 to 60%
+Metal3 to 5 41 to 43%  same    35 to 60%
+=========== ========= ======== ==================================================
 
 The deck's 21 markers before fill (AFil.g, GFil.g, M1.j, M2.j, M1Fil.h 3, M2Fil.h 14) fell to
 none. Metal2 lies only one point above its floor, so it is the first figure to watch when the

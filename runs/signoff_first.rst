@@ -46,22 +46,22 @@ Sign-off
    ERROR record       0 of 1 items passed
    SIGNOFF FAIL granville (not signed off): 25 passed; failed: drc, slack, record; open: clocks, electrical
 
-=================================== ============ =========================================
-item (slow corner)                  figure       cause
-=================================== ============ =========================================
-setup, func and bist                -0.419 ns    byte assembler ``dibit`` to ``read_state``,
-                                                 24 endpoints
-hold, func and bist                 -0.016 ns    ``rx_sym[0]`` to the falling-edge capture
-                                                 register ``second_word[0]``
-``jtag_tdo`` setup, func and bist   -1.976 ns    pad-bound (``cts_branches``)
-``tx_*`` setup in shift, 9 outputs  -0.951 ns    EXTEST select from the falling TCK edge
-                                                 through the 16 mA pads, strobe at 75%
-``jtag_tck`` port skew, shift and   1.243 ns     falling-edge boundary update registers,
+=================================== ============= =========================================
+item (slow corner)                  figure        cause
+=================================== ============= =========================================
+setup, func and bist                -0.419 ns     byte assembler ``dibit`` to ``read_state``,
+                                                  24 endpoints
+hold, func and bist                 -0.016 ns     ``rx_sym[0]`` to the falling-edge capture
+                                                  register ``second_word[0]``
+``jtag_tdo`` setup, func and bist   -1.976 ns     pad-bound (``cts_branches``)
+``tx_*`` setup in shift, 9 outputs  -0.951 ns     EXTEST select from the falling TCK edge
+                                                  through the 16 mA pads, strobe at 75%
+``jtag_tck`` port skew, shift and   1.243 ns      falling-edge boundary update registers,
 capture                             (at most 1.2)
-slew                                102 pins     survivor-memory and SRAM address nets
-capacitance                         19 pins      a placement buffer at 455.6 fF, and the TDO
-                                                 pad at 10.25 pF
-=================================== ============ =========================================
+slew                                102 pins      survivor-memory and SRAM address nets
+capacitance                         19 pins       a placement buffer at 455.6 fF, and the TDO
+                                                  pad at 10.25 pF
+=================================== ============= =========================================
 
 The DRC ran the kit's main deck and density rules without the extra rules, as a release does
 above 10,000 cells. Density passed, and 914 bond-pad markers inside the kit's pads were noted

@@ -10,23 +10,23 @@ every flop but ``sg13g2_dfrbpq_1`` in ``DONT_USE_CELLS``. It took 64 s.
 Yosys reported 33,075 cells in all, of which 87 are pads, SRAMs and the monitor and 2,405 are
 buffers that ABC added. The floorplan stage removes those buffers and counts the rest by unit.
 
-==================== ======= =======
-unit                 cells   flops
-==================== ======= =======
-``trellis``          9,627   1,246
-``byte_assembler``   6,490   1,261
-``frontend``         5,377   1,854
-``output_queue``     5,195     847
-``input_fifo``       2,120     497
-``spi_regs``           842     143
-``jtag_tap``           625     147
-``mbist``              200      42
-``rx_capture``          32      32
-``tx_interface``        16      16
-reset synchronisers      4       4
-top level               56       0
-total               30,583   6,089
-==================== ======= =======
+==================== ======== =======
+unit                  cells   flops
+==================== ======== =======
+``trellis``           9,627   1,246
+``byte_assembler``    6,490   1,261
+``frontend``          5,377   1,854
+``output_queue``      5,195     847
+``input_fifo``        2,120     497
+``spi_regs``            842     143
+``jtag_tap``            625     147
+``mbist``               200      42
+``rx_capture``           32      32
+``tx_interface``         16      16
+reset synchronisers       4       4
+top level                56       0
+total                30,583   6,089
+==================== ======== =======
 
 The ``trellis`` row includes the branch metrics, the survivor datapath and the eleven macro
 wrappers. The total is 1.3% under the planned 31,000 logic cells, inside the 10% that the
