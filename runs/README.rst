@@ -46,6 +46,14 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``release_1_0``        sign-off 2     not kept   in record  not kept  n/a      not run   not kept
 ``release_1_0``        last ECO, pin  -1.647 tdo -3.448    +0.058    0        0         779,143
 ``release_1_0``        sign-off       -1.647 tdo in record  +0.058   n/a      5         780,825
+``release_1_0b``       clock tree     -1.698 tdo -31.422   +0.031    n/a      n/a       774,277
+``release_1_0b``       global route   -1.734 tdo -46.472   -0.012    0        not run   777,258
+``release_1_0b``       detailed route -1.647 tdo -5.460    -0.108    0        0         777,258
+``release_1_0b``       routed repair  -1.647 tdo -3.942    +0.040    0        0         778,858
+``release_1_0b``       ECO            -1.647 tdo -3.446    +0.058    0        0         779,143
+``release_1_0b``       last ECO       -1.647 tdo -3.448    +0.058    0        0         779,143
+``release_1_0b``       first sign-off -1.647 tdo in record  +0.058   n/a      0         780,825
+``release_1_0b``       sign-off       -1.647 tdo in record  +0.058   n/a      0         780,825
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
@@ -88,3 +96,11 @@ stopped once routing had failed, still found the short in the VSS pin shape; the
 the pin shape too and ran again, and the final sign-off ended in SIGNOFF FAIL on five TM2.b markers at the VDD pads' slot ends, with
 ``jtag_tdo`` and its pad load open as listed. Its hold figure is the fast corner's worst over
 all modes; the ``clk`` group meets setup by 28 ps at the slow corner.
+
+The ``release_1_0b`` rows are the release run of record: a fresh clone of commit 69066ec, with
+the grid stage drawing the VDD pad straps clear of the slot ends and the VSS strap end cut back
+under them, and the last ECO stage only moving the EXTEST register's clock inverter. Every flow
+figure equals ``release_1_0``'s. The first sign-off read a pending list that still held the
+TM2.b row, found nothing under it (DRC clean) and failed ``drc`` for the stale row alone; with
+the row removed (commit 1d8014f), ``make signoff`` ran again in the same clone on the same
+database and gave SIGNOFF OPEN, with ``jtag_tdo`` and its pad load the only open rows.

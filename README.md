@@ -11,24 +11,26 @@ eleven 256x32 two-port SRAMs and a north-east keep-out for the process monitor.
 ![routed chip](doc/granville_routed.png)
 
 The routed chip (2700 um die), drawn by `flow/scripts/layout_image.py` from the final
-database of the release run `release_1_0`: SRAMs in yellow, the process monitor's keep-out in
+database of the release run `release_1_0b`: SRAMs in yellow, the process monitor's keep-out in
 pink, signal pads in green (inputs) and blue (outputs), supply pads in red.
 
 ## Release 1.0
 
-The chip is not signed off. Release 1.0 is the database of the run `release_1_0`
-(`runs/release_1_0.rst`, git tag `release-1.0`): the whole flow from a clean checkout on the
-52% outline (2700 um die), commit 3e23816, with the last ECO stage of commit a53f408 run on its
-routed database.
-Its sign-off gives SIGNOFF FAIL: 25 groups pass, `slack` and `electrical` are open on the
-listed rows, and `drc` fails. Setup and hold are met in all four modes at every corner, and LVS
-passes 27 of 27. DRC fails TM2.b (2.0 um) at five places, one at the TopMetal2 slot end of each
-VDD pad beside the strap that the grid stage copies into it. The finish stage filled these slot
-ends in `signoff_freeze`; this change moved that fix into the grid stage, whose 3 um clearance
-does not clear the rule. The markers are left for the next run and are now listed in
-`signoff/pending`, which the run read without that row, hence its FAIL. Two items stay open in
-`signoff/pending`: the TDO timing, after three recorded attempts (`runs/tdo_attempts.rst`),
-and the TDO pad's load, which no tri-state pad of the kit covers:
+Release 1.0 is the database of the run `release_1_0b` (`runs/release_1_0b.rst`): one fresh
+clone of commit 69066ec with an empty `build/`, the whole flow from synthesis to the filled GDS
+in `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` on its database. Its first
+sign-off read the pending list of that commit, which still held a TopMetal2 space row that
+nothing failed under any more, and failed `drc` for the stale row alone. Commit 1d8014f removed
+the row, and `make signoff SIGNOFF_FLAGS=--record` ran again in the same clone on the
+unchanged database.
+
+**The chip is not signed off.** That sign-off gives SIGNOFF OPEN: 26 groups pass, DRC and LVS
+(27 of 27) among them, and `slack` and `electrical` stay open on the TDO pin alone. Setup and
+hold are met in all four modes at every corner except `jtag_tdo`, and the project's own checks
+(floorplan and scan, scan shift, MBIST and the four-state X check on the final netlist) pass.
+`signoff run --release` on the same GDS gives SIGNOFF FAIL, as it must while a row is open.
+The two open items, in `signoff/pending`, after three recorded attempts
+(`runs/tdo_attempts.rst`):
 
 - `jtag_tdo` misses 40% of TCK by 1.647 ns at the slow corner in func and bist. TDO changes on
   the falling TCK edge, and the kit's strongest tri-state pad (30 mA) alone takes 4.48 ns of
@@ -36,32 +38,25 @@ and the TDO pad's load, which no tri-state pad of the kit covers:
 - The `jtag_tdo` pad's outside pin carries 10.34 pF, the board's 10 pF and the pad's own
   0.34 pF, where every tri-state pad's delay tables end at 10 pF.
 
-Two faults of the release database are known and not yet rebuilt. The last ECO stage, as run,
-recreated the die's VSS pin with one shape and lost 218 of its 223 pin shapes, the east VSS pad
-at (2560, 1930) among them; the stage is mended (commit 304d2cd) and the next run of
-`make last-eco` and what follows restores them. The grid stage places the VDD pad strap copy
-clear of VSS only inside the pad, and the last ECO cuts back the VSS strap end that lay under
-it. Both are listed in the release record.
-
 The design is one flat sign-off level, so no separate flat-timing script is needed. RTL freeze
 is at commit afc3b22, and the one later RTL change is the TDO pad cell, from the timing report
 of `runs/tdo_attempts.rst`.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `release_1_0` |
-| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.028 ns setup at slow (func and bist, worst over the register endpoints); +1.376 ns at fast | `release_1_0` |
-| modes | func, shift, capture, bist closed | setup and hold met in all four at every corner, `jtag_tdo` aside; hold +0.058 ns at fast, +0.062 ns at slow, worst over the modes | `release_1_0` |
-| JTAG TDO | 40% of TCK | -1.647 ns at the slow corner (listed miss, pad-bound); met at typical and fast | `release_1_0`, `runs/tdo_attempts.rst` |
-| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist; every fail flag seen | `release_1_0` |
-| logic cells | about 31,000 | 30,126 (sign-off's count, buffers and ties aside), 780,825 um2 of standard cells | `release_1_0` |
-| utilization | 52% (cells and SRAMs over core less keep-out) | 52.1% (779,143 um2 of cells, 1,058,933 um2 of SRAMs; the command's `utilisation_pct` 56.4%) on the 1980 um core, die 2700 x 2700 um | `release_1_0` |
-| scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `release_1_0` |
-| hold buffers | under 8% of cell area | 0.38% (181 delay cells, 2,956 um2) | `release_1_0` |
-| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times) | VDD 0.58% (6.95 mV), VSS 0.64% (7.74 mV, over four of the five VSS pads, see above), at 138.0 mW with all eight channels on the comb path | `release_1_0` |
-| DRC, LVS | the kit's decks, no waiver | LVS 27 of 27; DRC fails TM2.b at the five VDD pads' slot ends (open, see above); M5.b and TV2 markers of earlier runs are gone with the grid stage's fix; density passes; the extra rules are left out above 10,000 cells | `release_1_0` |
-| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck reads at most 216.4 (SRAM inputs) on the run's first GDS | `release_1_0` |
-| testbench | self-checking, against the model | 17 bench items pass, TAP boundary order included; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `release_1_0` |
+| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `release_1_0b` |
+| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.028 ns setup at slow (func and bist, worst over the register endpoints); +1.376 ns at fast | `release_1_0b` |
+| modes | func, shift, capture, bist closed | setup and hold met in all four at every corner, `jtag_tdo` aside; hold +0.058 ns at fast, +0.062 ns at slow, worst over the modes | `release_1_0b` |
+| JTAG TDO | 40% of TCK | -1.647 ns at the slow corner (listed miss, pad-bound); met at typical and fast | `release_1_0b`, `runs/tdo_attempts.rst` |
+| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist; every fail flag seen | `release_1_0b` |
+| logic cells | about 31,000 | 30,126 (sign-off's count, buffers and ties aside), 780,825 um2 of standard cells | `release_1_0b` |
+| utilization | 52% (cells and SRAMs over core less keep-out) | 52.1% (779,143 um2 of cells, 1,058,933 um2 of SRAMs; the command's `utilisation_pct` 56.4%) on the 1980 um core, die 2700 x 2700 um | `release_1_0b` |
+| scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `release_1_0b` |
+| hold buffers | under 8% of cell area | 0.38% (181 delay cells, 2,956 um2) | `release_1_0b` |
+| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times) | VDD 0.59% (7.07 mV), VSS 0.51% (6.07 mV), each fed at its five pads, at 138.0 mW (typical corner) with all eight channels on the comb path | `release_1_0b` |
+| DRC, LVS | the kit's decks, no waiver | LVS 27 of 27; DRC passes, the TM2.b markers of `release_1_0` gone with the grid stage's fix; density passes; the extra rules are left out above 10,000 cells | `release_1_0b` |
+| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck reads at most 216.4 (an input of a survivor-memory SRAM); 70 markers, all from 200 to 220, at gates inside five SRAMs and one buffer, none above 220 | `release_1_0b` |
+| testbench | self-checking, against the model | 17 bench items pass, TAP boundary order included; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `release_1_0b` |
 
 Six mutants survive, three of all modules and three of the control logic. Each changes a
 register that is reloaded, or a path that is used, only where no pin can show the difference
