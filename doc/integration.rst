@@ -245,7 +245,9 @@ Hand-off views
 --------------
 
 ``make handoff``, after ``make signoff``, writes the views below into ``build/handoff`` from the
-final database of the same run. The release run and its figures are named in the README.
+final database of the same run. Release 1.0's views were written by ``make handoff`` from the
+database of the release run ``release_1_0b`` (88 s), after its ``make signoff``; the pinout they
+hold is identical to ``doc/pinout.rst``.
 
 ============================================ ==============================================================
 file                                         use

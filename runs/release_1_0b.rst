@@ -70,3 +70,185 @@ placement and the tree. Synthesis took 36 s, and the finish, stream and fill sta
 and 118 s: 98 minutes from the clone to the filled GDS. The analysis of
 the repair rounds, and the cause of the ``clk`` group's worst paths before repair (the front
 end's gated branches about 0.8 ns early), are as ``runs/release_1_0.rst`` gives them.
+
+Sign-off
+--------
+
+The first ``make signoff`` read the pending list of commit 69066ec, which still held the row
+``granville:drc:rule/TM2.b``. Its DRC found nothing under that row, and the group failed for
+the stale row alone:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1300 s
+           fail pending/rule/TM2.b: nothing fails under the pending row granville:drc:rule/TM2.b: remove the row
+   SIGNOFF FAIL granville (not signed off): 25 passed; failed: drc; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Commit 1d8014f removed the row and pointed the two TDO rows at this run. ``git pull`` in the
+same clone changed only ``signoff/pending`` and this record, so no flow stage ran again, and
+``make signoff SIGNOFF_FLAGS=--record`` gave, on the same GDS and netlist:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 127 s
+   PASS  equiv        6 of 6 items passed, 189 s
+   PASS  crossings    16 of 16 items passed, 230 s
+   OPEN  electrical   25 of 37 items passed, 281 s
+   PASS  bench        17 of 17 items passed, 281 s
+   PASS  grid         11 of 11 items passed, 283 s
+   OPEN  slack        76 of 78 items passed, 289 s
+   PASS  corners      18 of 18 items passed, 289 s
+   PASS  clocks       44 of 44 items passed, 364 s
+   PASS  routing      6 of 6 items passed, 487 s
+   PASS  macros       11 of 11 items passed, 499 s
+   PASS  power        4 of 4 items passed, 654 s
+   PASS  ir           2 of 2 items passed, 777 s
+   PASS  drc          3 of 3 items passed, 1416 s
+   PASS  lvs          27 of 27 items passed, 1784 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN granville (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+(Groups that passed without a note are left out above; ``design``, ``size``, ``structure``,
+``placement``, ``parasitics``, ``exceptions``, ``constrained``, ``sdc``, ``coverage``,
+``gatesim``, ``rtl`` and ``mutants`` passed too.) The ``lock`` group is not applicable in the
+clone, which holds no lock to compare against; ``signoff run --only lock`` in the working
+checkout passed it (2 of 2). The open items are the two rows of ``signoff/pending``:
+
+.. code-block:: text
+
+   fail output_setup/func/slow_1p08V_125C: -1.647 ns (at least 0), u_core.u_jtag_tap/tdo$_DFF_NN0_/Q to jtag_tdo; 1 of 16 endpoints miss, by 1.647 ns in all
+   fail output_setup/bist/slow_1p08V_125C: -1.647 ns (at least 0), u_core.u_jtag_tap/tdo$_DFF_NN0_/Q to jtag_tdo; 1 of 16 endpoints miss, by 1.647 ns in all
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_jtag_tdo/pad 1.035e+04 fF (at most 1e+04)
+   (the same pin in every mode and corner: 12 items, 10.32 to 10.35 pF)
+
+The TDO path at the slow corner, from ``timing/func/slow_1p08V_125C/setup.rpt``:
+
+.. code-block:: text
+
+   25.0000   25.0000   clock jtag_tck' (rise edge)
+    1.3362   26.3362 v u_pad_jtag_tck/p2c (sg13g2_IOPadIn)
+    0.1001   26.4363 ^ u_core.u_jtag_tap/_0805__17581/Y (sg13g2_inv_1)
+    0.3568   26.7934 ^ u_core.u_jtag_tap/tdo$_DFF_NN0_/Q (sg13g2_sdfrbpq_1)
+    0.1503   26.9437 ^ rebuffer17615/X (sg13g2_buf_8)
+    4.4833   31.4270 ^ u_pad_jtag_tdo/pad (sg13g2_IOPadTriOut30mA)
+             29.7800   data required time (50 ns edge, 0.22 ns uncertainty, 20 ns output delay)
+             -1.6470   slack (VIOLATED)
+
+DRC noted 917 markers inside black boxes where a bond pad meets its I/O cell
+(``Pad.fR_*``), which it does not count, and did not run the kit's extra rules (over 10,000
+cells). The antenna group does not check the inputs of the output pads and bond pads, which
+have no ANTENNAGATEAREA in the kit's LEF.
+
+``signoff run signoff/granville.toml --release -j 6 --out build/signoff/release`` on the same
+GDS, with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF FAIL granville (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+It fails on the same two open rows, which the release bars do not accept, and on nothing else.
+
+Worst slack by mode and corner
+------------------------------
+
+Flow against sign-off, as ``make signoff`` writes it (``scripts/flow_vs_signoff.py``): the last
+ECO's database timed one mode and corner at a time (``make eco-timing``) against sign-off's
+reports. Register endpoints (``setup``), output ports (``output_setup``) and hold:
+
+.. code-block:: text
+
+   mode    corner setup    output_setup hold     (ns, flow = sign-off in every row)
+   func    slow   +0.0275  -1.6470      +0.0622
+   func    typ    +0.9701  +0.4782      +0.1296
+   func    fast   +1.3755  +1.5556      +0.0581
+   shift   slow   +0.4298  +3.3530      +0.2612
+   shift   typ    +0.2266  +5.4782      +0.1370
+   shift   fast   +0.1016  +6.5556      +0.0611
+   capture slow   +0.4299  +3.3530      +0.2611
+   capture typ    +0.2266  +5.4782      +0.1370
+   capture fast   +0.1016  +6.5556      +0.0611
+   bist    slow   +0.0275  -1.6470      +0.0622
+   bist    typ    +0.9701  +0.4782      +0.1296
+   bist    fast   +1.3755  +1.5556      +0.0581
+
+The largest difference between the flow's figure and sign-off's is 0.0 ps in all 36 rows.
+
+Power and IR drop
+-----------------
+
+Power at the typical corner over the workload's steady window (108,767 to 495,307 ns of the
+bench's ``workload`` run, all eight channels on the comb path, 86.1 Msym/s): 138.0 mW, of which
+SRAMs 46.7 mW, clock tree 37.5 mW, sequential 27.2 mW, pads' core side 19.0 mW, combinational
+7.7 mW and leakage 0.013 mW. Static drop at that power, each rail fed at its five pads on
+TopMetal2:
+
+.. code-block:: text
+
+   drop/VDD pass 0.58883 % (at most 1.6), 7.07 mV at tx_clk_side_buffer17611 (1693.99, 994.417)
+   drop/VSS pass 0.50617 % (at most 1.6), 6.07 mV at clkbuf_5_6_0_core_clk_regs (1355.76, 1088.25)
+
+``release_1_0`` read VSS over four of its five pads (6.95 mV on VDD, 7.74 mV on VSS); with the
+fifth pad's pin shape kept, VSS falls to 6.07 mV. VDD rose by 0.12 mV; the only change to
+that rail's grid is at the VDD pads, where the grid stage now copies fewer vias (the cause was
+not analysed further). A static drop is linear in the current, so at 1.25 times this power it
+would be 0.74% on VDD and 0.63% on VSS, against 2% (computed, not run).
+
+Antennas, stricter deck
+-----------------------
+
+The stricter copy of the kit's antenna deck that counts no diode joined only through a higher
+metal (as the sign-off tool's help on closing gives it) ran once on this run's final GDS, single
+threaded, in 42 minutes:
+
+.. code-block:: text
+
+   klayout -b -r strict.drc -rd input=final.gds -rd topcell=granville -rd report=antenna.lyrdb
+
+It reported 70 markers (Ant.b, cumulative ratio, on Metal3 to TopMetal2) on 20 gate shapes, all
+with ratios from 200 to 220 and none above 220: the highest is 216.4 at an input of
+``u_survivor_mem/g_macro[6]``, then 214.1 at ``u_survivor_mem/g_macro[0]``; the others lie in
+``u_context_mem`` macros 0 and 2, ``u_survivor_mem`` macro 4, and one at the buffer
+``u_core.u_output_queue/place14919`` (200.5). The highest ratio equals that of ``release_1_0``'s
+first GDS (216.4), and no net needs a repair under the bar of 220.
+
+The project's own checks
+------------------------
+
+Run by ``make signoff`` on ``build/granville/final.odb`` after the sign-off command:
+
+.. code-block:: text
+
+   SCAN PASS, 8 chains, 777 bits of each compared (53 s)
+   FIGURE mbist_cycles 5272
+   BIST PASS, done at most 5272 clk cycles after the start level against 20000, every fail flag seen
+   pass  utilization            52.1% (cells 779143 + SRAMs 1058933 um2 over core less keep-out, target 52 +/- 1); utilisation_pct 56.4%
+   pass  chains                 8 chains of 776 to 777 flops (0.13% apart), 0 flops off the chains []
+   pass  lockups                5 lockup latches []
+   pass  hold_buffers           0.38% of cell area (181 cells, 2956 um2, sg13g2_dlygate4sd3_1, limit 8%)
+   all floorplan and scan checks pass
+   XCHECK PASS
+
+Hand-off
+--------
+
+``make handoff`` in the same clone, after ``make signoff``, wrote ``build/handoff`` from the final
+database in 88 s: the GDS with seal ring and fill, the final netlist, the LEF abstract, Liberty
+views at slow, typical and fast (each corner in an OpenROAD session of its own), SPEF at the
+three corners, the SDC of ``func``, ``shift``, ``capture`` and ``bist``, the chain description,
+the floorplan figures, the pinout, and the process monitor's black-box views. The pinout that
+it wrote is identical to the committed ``doc/pinout.rst``, and the chain description is the
+file that the scan shift simulation above read.
+
+What failed, and what was not run
+---------------------------------
+
+- ``jtag_tdo`` misses 40% of TCK by 1.647 ns at the slow corner in func and bist, and its pad's
+  outside pin carries 10.34 pF against the 10 pF where the tri-state pads' tables end. Both
+  stay in ``signoff/pending``; ``runs/tdo_attempts.rst`` gives the three attempts.
+- The first sign-off of this run failed ``drc`` on the stale TM2.b pending row, as above.
+- Not run: the kit's extra DRC rules (the sign-off tool leaves them out above 10,000 cells),
+  LVS and DRC inside the SRAMs, pads and the monitor placeholder (black boxes), and any
+  dynamic IR or electromigration analysis. The TopMetal2 space probe was not run on this GDS.
+- Causes found and not mended in this run: the front end's gated clock branches arrive about
+  0.8 ns early before repair (``runs/release_1_0.rst``), and the EXTEST register's clock is moved
+  onto the update branch by the last ECO stage rather than by the tree stage.

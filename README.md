@@ -22,7 +22,7 @@ in `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` on its database. I
 sign-off read the pending list of that commit, which still held a TopMetal2 space row that
 nothing failed under any more, and failed `drc` for the stale row alone. Commit 1d8014f removed
 the row, and `make signoff SIGNOFF_FLAGS=--record` ran again in the same clone on the
-unchanged database.
+unchanged database. The git tag `release-1.0` marks the commit that carries this record.
 
 **The chip is not signed off.** That sign-off gives SIGNOFF OPEN: 26 groups pass, DRC and LVS
 (27 of 27) among them, and `slack` and `electrical` stay open on the TDO pin alone. Setup and
