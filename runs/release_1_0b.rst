@@ -62,9 +62,9 @@ ECO              -1.647 tdo -3.446    +0.058    0        0          779,143 um2 
 last ECO         -1.647 tdo -3.448    +0.058    0        0          779,143 um2  329 s
 ================ ========== ========= ========= ======== ========== ============ ========
 
-Every stage's figures, and the placed endpoints, are identical to ``release_1_0``'s: the grid
-change touches TopMetal2 and TopVia2 at the VDD pads only, and no signal route, repair or
-tree moved. Times are the stages' own (``logs/times.txt``) on this machine, which is faster
+Every stage's figures in the table are identical to ``release_1_0``'s: the grid
+change touches TopMetal2 and TopVia2 at the VDD pads only, and no figure of the tree, the
+routes or the repairs changed. Times are the stages' own (``logs/times.txt``) on this machine, which is faster
 than the one of ``release_1_0``; a clean-checkout CI run of six threads shared it through
 placement and the tree. Synthesis took 36 s, and the finish, stream and fill stages 25, 13
 and 118 s: 98 minutes from the clone to the filled GDS. The analysis of

@@ -88,6 +88,7 @@ branch with a buffer, 16 mA pad                      -1.980     ``signoff_freeze
 branch with a buffer, 30 mA pad                      -1.824     ``signoff_freeze``, pad swapped
 straight from the TCK pad, 16 mA pad                 -1.817     ``release_1_0``, pad swapped
 straight from the TCK pad, 30 mA pad (kept)          -1.647     ``release_1_0``, sign-off
+the same, rebuilt from a clean checkout              -1.647     ``release_1_0b``, sign-off
 ==================================================== ========== ==================================
 
 Of the 4.78 ns that remain after uncertainty, the TCK pad and the clock inverter take 1.44 ns,
