@@ -179,8 +179,11 @@ Power and IR drop
 Power at the typical corner over the workload's steady window (108,767 to 495,307 ns of the
 bench's ``workload`` run, all eight channels on the comb path, 86.1 Msym/s): 138.0 mW, of which
 SRAMs 46.7 mW, clock tree 37.5 mW, sequential 27.2 mW, pads' core side 19.0 mW, combinational
-7.7 mW and leakage 0.013 mW. Static drop at that power, each rail fed at its five pads on
-TopMetal2:
+7.7 mW and leakage 0.013 mW. ``python3 -m model.workload_path``, run again at commit 0a61e70
+on the same workload, prints the eight lines of ``runs/release_1_0.rst`` unchanged, each
+channel on the comb path before its first byte and after, and ``WORKLOAD PATH PASS``; the power
+window starts at the last channel's first byte, as that record explains. Static drop at that power,
+each rail fed at its five pads on TopMetal2:
 
 .. code-block:: text
 
