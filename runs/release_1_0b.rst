@@ -238,7 +238,11 @@ Hand-off
 database in 88 s: the GDS with seal ring and fill, the final netlist, the LEF abstract, Liberty
 views at slow, typical and fast (each corner in an OpenROAD session of its own), SPEF at the
 three corners, the SDC of ``func``, ``shift``, ``capture`` and ``bist``, the chain description,
-the floorplan figures, the pinout, and the process monitor's black-box views. The pinout that
+the floorplan figures, the pinout, and the process monitor's black-box views. Each Liberty view
+carries its own corner's delays: the rise delay of ``tx_data[0]`` from the falling
+``jtag_tck`` edge (the boundary register's update path) into 1 pF reads 7.62 ns in the slow
+view, 4.86 ns in the typical and 3.47 ns in the fast one, so the fast view does not take the
+slow corner's clock-to-output. The pinout that
 it wrote is identical to the committed ``doc/pinout.rst``, and the chain description is the
 file that the scan shift simulation above read.
 
