@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/granville.toml
 
-.PHONY: all model cases bench xcheck early check-floorplan ci signoff clean
+.PHONY: all model cases bench xcheck xcheck-netlist early check-floorplan ci signoff clean
 
 all: place
 
@@ -20,6 +20,12 @@ bench:
 
 xcheck:
 	$(PYTHON) tb/xcheck/run_xcheck.py
+
+# The same four-state X check on a gate-level netlist (NETLIST=, by default the flow's final
+# netlist), with the kit's cell models.
+XCHECK_NETLIST ?= build/granville/final.v
+xcheck-netlist:
+	$(PYTHON) tb/xcheck/run_xcheck.py --netlist $(if $(NETLIST),$(NETLIST),$(XCHECK_NETLIST))
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
@@ -44,6 +50,7 @@ signoff: gds
 	$(MAKE) --no-print-directory bist-netlist ODB=build/granville/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-layout ODB=build/granville/final.odb || status=1; \
 	$(PYTHON) tb/xcheck/run_xcheck.py || status=1; \
+	$(PYTHON) tb/xcheck/run_xcheck.py --netlist build/granville/final.v || status=1; \
 	{ $(MAKE) --no-print-directory -j 4 eco-timing && \
 	  $(PYTHON) scripts/flow_vs_signoff.py $(FLOW_BUILD) build/signoff/granville/report.json \
 	  > build/signoff/flow_vs_signoff.rst; } || status=1; \
