@@ -231,6 +231,20 @@ Run by ``make signoff`` on ``build/granville/final.odb`` after the sign-off comm
    all floorplan and scan checks pass
    XCHECK PASS
 
+The X check above ran on the RTL. Commit 477275a added the same four-state check on a
+gate-level netlist, with the kit's cell models and a 50 ps delay on register outputs (``make
+xcheck-netlist``, now part of ``make signoff``); pulled into the same clone and run on this
+run's ``build/granville/final.v``, it passed in 10 s:
+
+.. code-block:: text
+
+   netlist build/granville/final.v, 14 register cells with a 0.05 ns output delay
+   XCHECK PASS
+
+With the reset pins of the 16 ``u_tx_interface`` registers tied high in a copy of that
+netlist, it failed as it should (``XCHECK FAIL 5838 unknown outputs``, the first at 197.1 ns
+on ``tx_clk``, ``tx_valid`` and the rest of the output bus).
+
 Hand-off
 --------
 

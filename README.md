@@ -27,7 +27,9 @@ unchanged database. The git tag `release-1.0` marks the commit that carries this
 **The chip is not signed off.** That sign-off gives SIGNOFF OPEN: 26 groups pass, DRC and LVS
 (27 of 27) among them, and `slack` and `electrical` stay open on the TDO pin alone. Setup and
 hold are met in all four modes at every corner except `jtag_tdo`, and the project's own checks
-(floorplan and scan, scan shift, MBIST and the four-state X check on the final netlist) pass.
+pass: floorplan and scan, scan shift and MBIST on the final netlist, and the four-state X check
+on the RTL and, by `make xcheck-netlist` after the run (commit 477275a), on the same final
+netlist.
 `signoff run --release` on the same GDS gives SIGNOFF FAIL, as it must while a row is open.
 The two open items, in `signoff/pending`, after three recorded attempts
 (`runs/tdo_attempts.rst`):
@@ -91,6 +93,7 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, routing layers |
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the back-end stages; the ECO repairs the routed database again, judging each round on a new extraction |
 | `make eco-timing` | the ECO database timed one mode and corner at a time, for the table of the flow against sign-off |
+| `make xcheck`, `make xcheck-netlist` | the four-state X check of the outputs after reset, on the RTL or on a netlist (`NETLIST=`, by default the flow's final netlist) |
 | `make scan-shift`, `make bist-netlist`, `make check-layout` | the project's own checks on a database or netlist (`ODB=`, `NETLIST=`) |
 | `make signoff` | the whole sign-off run on the final GDS and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff`, after `make signoff` |
