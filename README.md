@@ -22,7 +22,9 @@ in `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` on its database. I
 sign-off read the pending list of that commit, which still held a TopMetal2 space row that
 nothing failed under any more, and failed `drc` for the stale row alone. Commit 1d8014f removed
 the row, and `make signoff SIGNOFF_FLAGS=--record` ran again in the same clone on the
-unchanged database. The git tag `release-1.0` marks the commit that carries this record.
+unchanged database. The design and flow of release 1.0 are those of commit 69066ec (RTL frozen
+at afc3b22); the later commits change only documents, run records, the pending list and the
+project's own checks.
 
 **The chip is not signed off.** That sign-off gives SIGNOFF OPEN: 26 groups pass, DRC and LVS
 (27 of 27) among them, and `slack` and `electrical` stay open on the TDO pin alone. Setup and
