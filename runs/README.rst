@@ -103,4 +103,6 @@ under them, and the last ECO stage only moving the EXTEST register's clock inver
 figure equals ``release_1_0``'s. The first sign-off read a pending list that still held the
 TM2.b row, found nothing under it (DRC clean) and failed ``drc`` for the stale row alone; with
 the row removed (commit 1d8014f), ``make signoff`` ran again in the same clone on the same
-database and gave SIGNOFF OPEN, with ``jtag_tdo`` and its pad load the only open rows.
+database and gave SIGNOFF OPEN, with ``jtag_tdo`` and its pad load the only open rows. A third,
+at commit 47f3b2e, added the four-state X check on the final netlist to the project's checks
+and gave the same verdict.

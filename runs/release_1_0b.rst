@@ -245,6 +245,23 @@ With the reset pins of the 16 ``u_tx_interface`` registers tied high in a copy o
 netlist, it failed as it should (``XCHECK FAIL 5838 unknown outputs``, the first at 197.1 ns
 on ``tx_clk``, ``tx_valid`` and the rest of the output bus).
 
+A third ``make signoff SIGNOFF_FLAGS=--record``, at commit 47f3b2e in the same clone on the same
+database (no flow stage ran again), ran the netlist X check among the project's checks:
+
+.. code-block:: text
+
+   SIGNOFF OPEN granville (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SCAN PASS, 8 chains, 777 bits of each compared (68 s)
+   BIST PASS, done at most 5272 clk cycles after the start level against 20000, every fail flag seen (480 s)
+   all floorplan and scan checks pass
+   XCHECK PASS
+   netlist build/granville/final.v, 14 register cells with a 0.05 ns output delay
+   XCHECK PASS
+   make signoff: every part passed
+
+and flow against sign-off again 0.0 ps apart in every row. ``runs/signoff.csv`` is unchanged
+by all three.
+
 Hand-off
 --------
 

@@ -30,8 +30,9 @@ project's own checks.
 (27 of 27) among them, and `slack` and `electrical` stay open on the TDO pin alone. Setup and
 hold are met in all four modes at every corner except `jtag_tdo`, and the project's own checks
 pass: floorplan and scan, scan shift and MBIST on the final netlist, and the four-state X check
-on the RTL and, by `make xcheck-netlist` after the run (commit 477275a), on the same final
-netlist.
+on the RTL and on the same final netlist. The netlist X check came with commit 477275a; a third
+`make signoff` in the same clone at commit 47f3b2e, on the same database, ran it with the rest
+and gave the same verdict, every part passing.
 `signoff run --release` on the same GDS gives SIGNOFF FAIL, as it must while a row is open.
 The two open items, in `signoff/pending`, after three recorded attempts
 (`runs/tdo_attempts.rst`):
