@@ -50,7 +50,7 @@ signoff: gds
 	$(MAKE) --no-print-directory bist-netlist ODB=build/granville/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-layout ODB=build/granville/final.odb || status=1; \
 	$(PYTHON) tb/xcheck/run_xcheck.py || status=1; \
-	$(PYTHON) tb/xcheck/run_xcheck.py --netlist build/granville/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist NETLIST=build/granville/final.v || status=1; \
 	{ $(MAKE) --no-print-directory -j 4 eco-timing && \
 	  $(PYTHON) scripts/flow_vs_signoff.py $(FLOW_BUILD) build/signoff/granville/report.json \
 	  > build/signoff/flow_vs_signoff.rst; } || status=1; \

@@ -11,6 +11,7 @@ ROOT = Path(__file__).resolve().parents[2]
 BENCH = ROOT / "tb" / "xcheck" / "granville_xcheck_tb.sv"
 SRAM_MODEL = ROOT / "tb" / "sram_model" / "RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 MONITOR_MODEL = ROOT / "rtl" / "process_monitor.sv"
+OWN_CELLS = ROOT / "scripts" / "netlist_cells.v"
 # Flip-flop and data-latch outputs get this delay (ns) in netlist mode, so that registers behind
 # a deeper branch of the zero-delay clock tree do not take the value launched on the same edge.
 # Clock gates keep zero delay, since a delay there would move the clock instead.
@@ -71,8 +72,15 @@ def main():
         except RuntimeError as error:
             print(f"XCHECK FAIL: {error}")
             return 1
+        # The bond pad's stub from the project's netlist cells; the rest of that file replaces
+        # kit cells for Verilator and is not wanted beside the kit's own models here.
+        pad = re.search(r"^module bondpad_70x70\b.*?^endmodule\n", OWN_CELLS.read_text() if OWN_CELLS.is_file() else "",
+                        re.M | re.S)
+        if not pad:
+            print(f"XCHECK FAIL: no bondpad_70x70 module in {OWN_CELLS}")
+            return 1
         stub = arguments.build / "bondpad_70x70.v"
-        stub.write_text("// bond pad: a metal pad with no function\nmodule bondpad_70x70 (inout pad);\nendmodule\n")
+        stub.write_text(pad.group(0))
         print(f"netlist {arguments.netlist}, {count} register cells with a {REGISTER_DELAY_NS} ns output delay")
         sources = [cells[0], timed, cells[2], stub, MONITOR_MODEL, SRAM_MODEL, arguments.netlist, BENCH]
     else:
@@ -95,8 +103,7 @@ def main():
         return 1
 
     try:
-        run = subprocess.run(["vvp", "-n", str(image)], cwd=ROOT, capture_output=True, text=True,
-                             timeout=1800 if arguments.netlist else 600)
+        run = subprocess.run(["vvp", "-n", str(image)], cwd=ROOT, capture_output=True, text=True, timeout=600)
     except subprocess.TimeoutExpired:
         print("XCHECK FAIL: simulation timed out")
         return 1
