@@ -49,19 +49,19 @@ of `runs/tdo_attempts.rst`.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `release_1_0b` |
-| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.028 ns setup at slow (func and bist, worst over the register endpoints); +1.376 ns at fast | `release_1_0b` |
-| modes | func, shift, capture, bist closed | setup and hold met in all four at every corner, `jtag_tdo` aside; hold +0.058 ns at fast, +0.062 ns at slow, worst over the modes | `release_1_0b` |
-| JTAG TDO | 40% of TCK | -1.647 ns at the slow corner (listed miss, pad-bound); met at typical and fast | `release_1_0b`, `runs/tdo_attempts.rst` |
-| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist; every fail flag seen | `release_1_0b` |
-| logic cells | about 31,000 | 30,126 (sign-off's count, buffers and ties aside), 780,825 um2 of standard cells | `release_1_0b` |
-| utilization | 52% (cells and SRAMs over core less keep-out) | 52.1% (779,143 um2 of cells, 1,058,933 um2 of SRAMs; the command's `utilisation_pct` 56.4%) on the 1980 um core, die 2700 x 2700 um | `release_1_0b` |
-| scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `release_1_0b` |
-| hold buffers | under 8% of cell area | 0.38% (181 delay cells, 2,956 um2) | `release_1_0b` |
-| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times) | VDD 0.59% (7.07 mV), VSS 0.51% (6.07 mV), each fed at its five pads, at 138.0 mW (typical corner) with all eight channels on the comb path | `release_1_0b` |
-| DRC, LVS | the kit's decks, no waiver | LVS 27 of 27; DRC passes, the TM2.b markers of `release_1_0` gone with the grid stage's fix; density passes; the extra rules are left out above 10,000 cells | `release_1_0b` |
-| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck reads at most 216.4 (an input of a survivor-memory SRAM); 70 markers, all from 200 to 220, at gates inside five SRAMs and one buffer, none above 220 | `release_1_0b` |
-| testbench | self-checking, against the model | 17 bench items pass, TAP boundary order included; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `release_1_0b` |
+| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `release_1_0b`, 69066ec |
+| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.028 ns setup at slow (func and bist, worst over the register endpoints); +1.376 ns at fast | `release_1_0b`, 69066ec |
+| modes | func, shift, capture, bist closed | setup and hold met in all four at every corner, `jtag_tdo` aside; hold +0.058 ns at fast, +0.062 ns at slow, worst over the modes | `release_1_0b`, 69066ec |
+| JTAG TDO | 40% of TCK | -1.647 ns at the slow corner (listed miss, pad-bound); met at typical and fast | `release_1_0b`, 69066ec, `runs/tdo_attempts.rst` |
+| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist; every fail flag seen | `release_1_0b`, 69066ec |
+| logic cells | about 31,000 | 30,126 (sign-off's count, buffers and ties aside), 780,825 um2 of standard cells | `release_1_0b`, 69066ec |
+| utilization | 52% (cells and SRAMs over core less keep-out) | 52.1% (779,143 um2 of cells, 1,058,933 um2 of SRAMs; the command's `utilisation_pct` 56.4%) on the 1980 um core, die 2700 x 2700 um | `release_1_0b`, 69066ec |
+| scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `release_1_0b`, 69066ec |
+| hold buffers | under 8% of cell area | 0.38% (181 delay cells, 2,956 um2) | `release_1_0b`, 69066ec |
+| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times) | VDD 0.59% (7.07 mV), VSS 0.51% (6.07 mV), each fed at its five pads, at 138.0 mW (typical corner) with all eight channels on the comb path | `release_1_0b`, 69066ec |
+| DRC, LVS | the kit's decks, no waiver | LVS 27 of 27; DRC passes, the TM2.b markers of `release_1_0` gone with the grid stage's fix; density passes; the extra rules are left out above 10,000 cells | `release_1_0b`, 69066ec |
+| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck reads at most 216.4 (an input of a survivor-memory SRAM); 70 markers, all from 200 to 220, at gates inside five SRAMs and one buffer, none above 220 | `release_1_0b`, 69066ec |
+| testbench | self-checking, against the model | 17 bench items pass, TAP boundary order included; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `release_1_0b`, 69066ec |
 
 Six mutants survive, three of all modules and three of the control logic. Each changes a
 register that is reloaded, or a path that is used, only where no pin can show the difference
