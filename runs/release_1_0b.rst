@@ -262,6 +262,11 @@ database (no flow stage ran again), ran the netlist X check among the project's 
 and flow against sign-off again 0.0 ps apart in every row. ``runs/signoff.csv`` is unchanged
 by all three.
 
+Commit 84f1726 then took the bond pad's stub from the project's netlist cells instead of writing
+it again, and ran the check through ``make xcheck-netlist`` inside ``make signoff``. On this
+run's final netlist it again gave ``XCHECK PASS``, and on the copy with the resets tied off
+``XCHECK FAIL 5838 unknown outputs``.
+
 Hand-off
 --------
 
