@@ -227,3 +227,82 @@ The testbench runs named here pass on the RTL, and the model tests pass. The cha
 scan shift simulation and MBIST through the TAP pass on the final netlist. Timing rows rest on
 the routed sign-off run of the frozen RTL (``runs/signoff_freeze.rst``), which gives their
 figures.
+
+Release 1.1 change review
+-------------------------
+
+Release 1.1 changes the blanker's mean update, so that long impulse bursts stay blanked (Impulse
+blanker). Before the RTL patch, the change's plan was reviewed in the same way against the
+requirements and the specification, by a reviewer who had no part in it. The cases worked were
+bursts from the reset mean and from a steady level, across segment and field sync, across lock
+and a comb-to-direct switch, at the largest factor and the smallest floor, a register write and
+a soft reset in mid-burst, the level step, silence, trains of short impulses and saturation of
+the mean. Six faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A burst of 499 symbols or more over positions 16 to 514 of a field sync segment, on a
+       channel that needs the comb (interference 15, noise 3). Every term of both sums is
+       skipped, both sums are 0, and the rule "comb when the comb sum is less" picks direct.
+       The channel then decodes the next field on the direct path, with 8 to 91 wrong bytes
+       and no erasure.
+     - high
+     - A direct sum of zero at position 515 keeps the channel's choice (Path comparator).
+       A burst over part of the window still leaves a choice on a few terms, which Known
+       limitations states.
+     - ``test=levelstep``, whose channel 6 takes the burst and turns direct as Known
+       limitations states, and the model test of that case
+   * - 2
+     - The threshold after a burst, for bursts longer than 128 symbols. It is
+       ``3 * ((2048 + N) >> 5)`` after N blanked symbols: 240 (+25%) up to 543 symbols, 243
+       (+26.6%) at 544, 285 at 1,000.
+     - high
+     - None in the rule, because any rise fast enough to follow a level step breaks 25% on a
+       long enough burst. The specification states the bound of 543 symbols (50 us).
+     - model test of bursts of 543 and 544 symbols from the reset mean
+   * - 3
+     - A step of the level by four at ``BLANK_FACTOR`` 11 or 10, with clean data. The
+       passing symbols of the lowest level hold the mean at 65, the threshold (178 at 2.75)
+       stays below the second level (192), and three symbols in four stay blanked for good.
+       Release 1.0 followed the step in 10 to 35 symbols.
+     - high
+     - None in the rule, since a rise fast enough for 2.5 breaks the burst limit. The
+       specification states that a level step is followed at ``BLANK_FACTOR`` 12 (3.0) and
+       above, and lists the case under Known limitations.
+     - model tests of the step at ``BLANK_FACTOR`` 11, 12 and 13, on clean data from the
+       steady mean and over transmitted fields. The second fails, because factor 11 follows
+       the step after the next field sync, or at once where the mean is 70 or more.
+   * - 4
+     - The figure of 512 symbols for a level step. A step shortly before or inside a field
+       sync segment leaves the PN511 symbols at 320 blanked until ``3 * (mean >> 5)`` reaches
+       320, 1,376 symbols from a mean of 64, and blanking ends up to 1,040 symbols after the
+       step.
+     - medium
+     - The bound is 1,100 symbols, derived from the field sync case, for randomized data.
+     - model test of 1,000 steps, half of them shortly before or inside a field sync
+       segment, and ``test=levelstep``
+   * - 5
+     - The figure of 2,731 symbols for a constant magnitude of 448. The threshold uses
+       ``mean >> 5``, so blanking ends when that reaches 150, after 2,752 symbols.
+     - medium
+     - The formula is ``(ceil(A / 3) - 64) * 32``.
+     - model test of a constant magnitude of 448
+   * - 6
+     - Strong NTSC interference with no burst (interference 80, noise 3). Peaks are blanked,
+       and from then on the mean differs from release 1.0's: ``BLANKED`` reads 40 against 34
+       and erasures 48 against 42 over two fields. At interference 60 and below the two
+       releases agree.
+     - medium
+     - None, since a lone peak cannot be told from the first symbol of a burst without more
+       state. The specification states that release 1.1 matches release 1.0 while no symbol
+       is blanked.
+     - model test comparing the two releases at interference 80 and 60 with noise 3. It
+       fails at 60, where peaks are blanked as well.

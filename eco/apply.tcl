@@ -205,6 +205,55 @@ foreach {change_file prefix} $::env(ECO_CHANGE_LIST) {
   }
 }
 
+# fanout
+# The new cells read nets that repair had already split into groups of eight loads or fewer,
+# where the kit's Liberty allows eight. Where a net now has more, its new loads, and old
+# ones as far as needed, go behind buffers of eight loads each.
+set max_fanout 8
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set fanout_buffers 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set new_sinks {}
+  set old_sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [string match */eco_cell_* [[$iterm getInst] getName]] } {
+      lappend new_sinks $iterm
+    } else {
+      lappend old_sinks $iterm
+    }
+  }
+  if { [llength $new_sinks] + [llength $old_sinks] <= $max_fanout || [llength $new_sinks] == 0 } {
+    continue
+  }
+  set buffers [expr { ([llength $new_sinks] + $max_fanout - 1) / $max_fanout }]
+  while { [llength $old_sinks] + $buffers > $max_fanout } {
+    lappend new_sinks [lindex $old_sinks end]
+    set old_sinks [lrange $old_sinks 0 end-1]
+    set buffers [expr { ([llength $new_sinks] + $max_fanout - 1) / $max_fanout }]
+  }
+  for { set group 0 } { $group < $buffers } { incr group } {
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}eco_cell_fanout_$fanout_buffers]
+    set buffered [odb::dbNet_create $block ${prefix}eco_net_fanout_$fanout_buffers]
+    incr fanout_buffers
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach iterm [lrange $new_sinks [expr { $group * $max_fanout }] [expr { $group * $max_fanout + $max_fanout - 1 }]] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    dict set touched [$buffered getName] $buffered
+    lappend added $buffer
+  }
+}
+utl::info FLW 959 "$fanout_buffers buffers added for fanout"
+
 # placement of the new cells
 # Each new cell starts at the mean of the pins that it connects, new cells included, and
 # the detailed placer then finds free sites nearby while every other cell is locked.

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Build the release 1.1 source copy: release 1.0's sources with the ECO's patches applied.
+"""Release 1.1's sources: a copy of release 1.0's with the ECO's patches applied.
 
-The copy gets the RTL patch and the test patch, regenerates its cases from its own model, and
-writes two designs for sign-off, whose paths start at the project's root: design.json (the
-patched RTL) and design_base.json (release 1.0's RTL under the patched bench, which the burst
-run must fail).
+Sign-off runs from the project's root, so both design files of the copy name their files from
+there: design.json the patched RTL, design_base.json release 1.0's RTL under the patched bench.
 """
 import argparse
 import json

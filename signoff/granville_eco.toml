@@ -196,4 +196,4 @@ max = 330
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1100
+max = 1200
