@@ -255,9 +255,10 @@ the mean. Six faults were shown.
        The channel then decodes the next field on the direct path, with 8 to 91 wrong bytes
        and no erasure.
      - high
-     - A direct sum of zero at position 515 keeps the channel's choice (Path comparator).
-       A burst over part of the window still leaves a choice on a few terms, which Known
-       limitations states.
+     - None in release 1.1. Keeping the choice when the direct sum is zero was tried and
+       dropped, because a clean field also leaves both sums at zero and would then keep the
+       comb, unlike release 1.0. A correct fix needs a flag for each channel (a register).
+       Known limitations states the case.
      - ``test=levelstep``, whose channel 6 takes the burst and turns direct as Known
        limitations states, and the model test of that case
    * - 2
@@ -266,13 +267,16 @@ the mean. Six faults were shown.
        (+26.6%) at 544, 285 at 1,000.
      - high
      - None in the rule, because any rise fast enough to follow a level step breaks 25% on a
-       long enough burst. The specification states the bound of 543 symbols (50 us).
+       long enough burst. The specification states the bound, 512 symbols (48 us) from any
+       steady mean of 64 and 543 from a mean of exactly 64.0.
      - model test of bursts of 543 and 544 symbols from the reset mean
    * - 3
      - A step of the level by four at ``BLANK_FACTOR`` 11 or 10, with clean data. The
        passing symbols of the lowest level hold the mean at 65, the threshold (178 at 2.75)
-       stays below the second level (192), and three symbols in four stay blanked for good.
-       Release 1.0 followed the step in 10 to 35 symbols.
+       stays below the second level (192), and three symbols in four stay blanked while no
+       field sync comes. Release 1.0 followed the step in 10 to 35 symbols. (Over transmitted
+       fields the model test found factor 11 following every step, after the next field sync
+       at the latest, because the blanked PN511 symbols raise the mean.)
      - high
      - None in the rule, since a rise fast enough for 2.5 breaks the burst limit. The
        specification states that a level step is followed at ``BLANK_FACTOR`` 12 (3.0) and
@@ -298,8 +302,8 @@ the mean. Six faults were shown.
    * - 6
      - Strong NTSC interference with no burst (interference 80, noise 3). Peaks are blanked,
        and from then on the mean differs from release 1.0's: ``BLANKED`` reads 40 against 34
-       and erasures 48 against 42 over two fields. At interference 60 and below the two
-       releases agree.
+       and erasures 48 against 42 over two fields. (The review's "60 and below agree" did not
+       hold in the model test, where peaks are blanked from about interference 30.)
      - medium
      - None, since a lone peak cannot be told from the first symbol of a burst without more
        state. The specification states that release 1.1 matches release 1.0 while no symbol

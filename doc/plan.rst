@@ -123,18 +123,19 @@ At the reset settings (factor 3.0, floor 160) and a channel's steady level (mean
   for the first 3,424 symbols (318 us at 10.76 Msym/s). Release 1.0 blanked 9.
 * A burst of 128 symbols raises the mean by 4 and the threshold by 12, to 204 (6.25%). Where the
   steady mean has fallen below 53.3, the floor sets the threshold before the burst, and the rise
-  is at most 12 on 160 (7.5%). The rise stays within the limit of 25% for bursts of up to 543
-  symbols (50 us). A longer burst lifts the threshold by a further 3 for every 32 symbols.
+  is at most 12 on 160 (7.5%). The rise stays within the limit of 25% for bursts of up to 512
+  symbols (48 us) from any steady mean of 64, and up to 543 from a mean of exactly 64.0. A
+  longer burst lifts the threshold by a further 3 for every 32 symbols.
 * After a step of the level by a factor of four (levels up to 448), symbols of the new level that
   lie below the threshold update the mean at the normal rate, and every blanked one raises it by
-  one unit. The threshold passes 448, the new level's largest symbol, within 1,100 symbols of
-  the step, and the step's blanking then ends. A step inside data segments is followed within
-  about 310 symbols. A step shortly before or inside a field sync segment takes longest, because
+  one unit. The threshold passes 448, the new level's largest symbol, and stays above it
+  within 1,100 symbols of the step, and the step's blanking then ends. A step inside data
+  segments is followed within about 310 symbols. A step shortly before or inside a field sync segment takes longest, because
   the PN511 symbols at the new level (320) stay blanked until ``3 * (mean >> 5)`` reaches 320,
   which from a mean of 64 takes 1,376 symbols with no smaller symbol to help. The bound holds for
   randomized data, whose smaller levels pass the threshold. Later, as at any steady level, a
-  long run of small symbols can pull the mean down far enough that a single symbol of the
-  largest level is blanked.
+  symbol of the largest level is blanked where noise lifts it above the threshold or a long
+  run of small symbols pulls the mean down.
 * With no symbol below the threshold at all (a constant magnitude ``A`` in place of data), the
   mean reaches the level that ends blanking after ``(ceil(A / 3) - 64) * 32`` symbols, 2,752 for
   ``A`` = 448.
@@ -313,10 +314,12 @@ Known limitations
   a burst of full-scale symbols lifted the threshold past 511 from its tenth symbol, and the rest
   of the burst was not blanked. Release 1.1 raises the mean by one unit for a blanked symbol.
 * Below a factor of 3.0 (``BLANK_FACTOR`` under 12), release 1.1 may not follow a step of the
-  level by four. The symbols of the lowest level (64) that pass hold the mean near 65, and at a
-  factor of 2.75 the threshold (178) stays below the second level (192), so three levels in four
-  stay blanked. Release 1.0 followed such a step within a few dozen symbols. A soft reset with
-  ``BLANK_MEAN`` set to the new level, or a higher factor, ends it.
+  level by four until the next field sync. The symbols of the lowest level (64) that pass hold
+  the mean near 65, and at a factor of 2.75 the threshold (178) stays below the second level
+  (192), so three levels in four stay blanked. The blanked PN511 symbols of the next field
+  sync then raise the mean, and each of ten model runs followed the step by then. Release 1.0
+  followed it within a few dozen symbols. A soft reset with ``BLANK_MEAN`` set to the new
+  level, or a higher factor, ends it at once.
 * A burst that covers the whole comparison window of a field sync segment (positions 16 to 514,
   499 symbols or more) is blanked, so both sums stay zero and the channel's automatic choice
   becomes direct for the next field. A channel that needs the comb then decodes that field with
