@@ -227,11 +227,26 @@ Each supply has five pads: VDD and VSS on the west (two VDD), south, north and e
 IOVDD and IOVSS spread over all four sides (``doc/pinout.rst`` gives their positions). Every
 supply pad must be bonded.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the impulse blanker so that a burst of impulse noise stays blanked for its
+whole length: at the reset settings a full-scale burst is blanked for up to 3,424 symbols
+(318 us), where release 1.0 blanked nine (Granville-VSB specification, Impulse blanker). Its
+pins, pad ring, registers, clocks and constraints are release 1.0's, and it is a drop-in
+replacement on the board. Its timing at the pins equals release 1.0's in the tables below,
+except the ``rx_*`` window against the rising ``rx_clk`` edge, which moves by 5 to 7 ps at each
+corner (run ``release_1_1``), within the same budgets. The behaviour differs from release 1.0 only after a
+blanked symbol. Below ``BLANK_FACTOR`` 12 a step of the input level by four may be followed
+only at the next field sync, and a burst that covers the whole PN511 window of a field sync
+puts the channel on the direct path for a field (Granville-VSB specification, Known
+limitations).
+
 Known limitations
 -----------------
 
-The release is not signed off: its sign-off gives SIGNOFF OPEN, with DRC and LVS clean, and two
-items stay on the pending list:
+Neither release is signed off. Each one's sign-off gives SIGNOFF OPEN, with DRC and LVS clean,
+and the same two items stay on the pending list:
 
 - ``jtag_tdo`` is valid 1.647 ns later than 40% of TCK requires at the slow corner (func and
   bist modes), and meets at typical and fast. TDO changes on the falling TCK edge, and the
@@ -244,8 +259,10 @@ items stay on the pending list:
 Hand-off views
 --------------
 
-``make handoff``, after ``make signoff``, writes the views below into ``build/handoff`` from the
-final database of the same run. Release 1.0's views were written by ``make handoff`` from the
+``make handoff``, after ``make signoff``, writes release 1.1's views below into ``build/handoff``
+from the ECO's final database of the same run, and ``make handoff-1.0`` writes release 1.0's
+into ``build/handoff_1_0``. Release 1.1's views were written by ``make handoff`` from the database
+of the release run ``release_1_1`` (58 s); their pinout is identical to ``doc/pinout.rst``. Release 1.0's views were written by ``make handoff`` from the
 database of the release run ``release_1_0b`` (88 s), after its ``make signoff``; the pinout they
 hold is identical to ``doc/pinout.rst``.
 

@@ -847,7 +847,7 @@ ECO
 ~~~
 
 The patched copy is synthesized with release 1.0's settings, and only the blanker's module
-differs from release 1.0's synthesis. Its gate-level change is found by simulating both
+differs in function from release 1.0's synthesis. Its gate-level change is found by simulating both
 versions of the module on the same random values of its inputs and register outputs. Walking
 back from each register input and module output of the new version, a net whose values equal
 an old net's is taken from the old logic, and only the cells above it are new. The patched

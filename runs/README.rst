@@ -54,6 +54,14 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``release_1_0b``       last ECO       -1.647 tdo -3.448    +0.058    0        0         779,143
 ``release_1_0b``       first sign-off -1.647 tdo in record  +0.058   n/a      0         780,825
 ``release_1_0b``       sign-off       -1.647 tdo in record  +0.058   n/a      0         780,825
+``eco_trial_1``        ECO route      -2.434 clk -23.623   +0.028    0        0         777,227
+``eco_trial_1``        ECO repair     -1.313 clk not kept  +0.025    0        0         not kept
+``eco_trial_2``        ECO route      -1.647 tdo -6.956    +0.024    0        0         777,222
+``eco_trial_2``        ECO repair     -1.647 tdo not kept  +0.022    0        0         not kept
+``eco_trial_2``        sign-off       -1.647 tdo in record  not kept  n/a      not run   not kept
+``eco_trial_3``        ECO route      -1.647 tdo -3.446    +0.021    0        0         777,556
+``release_1_1``        ECO route      -1.647 tdo -3.446    +0.021    0        0         777,556
+``release_1_1``        sign-off       -1.647 tdo in record  +0.021   n/a      0         779,238
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
@@ -106,3 +114,13 @@ the row removed (commit 1d8014f), ``make signoff`` ran again in the same clone o
 database and gave SIGNOFF OPEN, with ``jtag_tdo`` and its pad load the only open rows. A third,
 at commit 47f3b2e, added the four-state X check on the final netlist to the project's checks
 and gave the same verdict.
+
+The ``eco_trial`` rows are the ECO of release 1.1 tried on a copy of ``release_1_0b``'s final
+database, and the ``release_1_1`` rows the release run (``runs/release_1_1.rst``), whose ECO
+stage gave ``eco_trial_3``'s figures exactly. ECO rows are the flow's own report with both
+corners loaded. The first trial also changed the path comparator, which missed setup at its
+``choice`` registers and was then dropped; the second left 16 pins over the fanout limit,
+which sign-off's ``electrical`` group found (its other groups, DRC and LVS aside, passed but
+the TDO rows), and the third puts those loads behind buffers. The ECO adds 304 cells, removes
+461 and moves none.
+

@@ -8,17 +8,70 @@ forwarded-clock byte bus, is controlled over SPI, and has full scan, memory BIST
 IEEE 1149.1 TAP. It is one flat sign-off level, `granville`, with its 80-position pad ring,
 eleven 256x32 two-port SRAMs and a north-east keep-out for the process monitor.
 
-![routed chip](doc/granville_routed.png)
+![release 1.1](doc/granville_eco.png)
 
-The routed chip (2700 um die), drawn by `flow/scripts/layout_image.py` from the final
-database of the release run `release_1_0b`: SRAMs in yellow, the process monitor's keep-out in
-pink, signal pads in green (inputs) and blue (outputs), supply pads in red.
+Release 1.1's routed chip (2700 um die), drawn by `eco/eco_image.py` from the final database of
+the release run `release_1_1`: SRAMs in yellow, the process monitor's keep-out in pink, signal
+pads in green (inputs) and blue (outputs), supply pads in red, and the ECO's 304 new cells in
+magenta, framed, at the front end. Release 1.0's picture is `doc/granville_routed.png`.
+
+## Release 1.1
+
+Release 1.1 keeps impulse bursts blanked: at the reset settings a full-scale burst is blanked
+for up to 3,424 symbols, where release 1.0 blanked nine, so the rest of a burst reaches the
+trellis as erasures rather than errors (Granville-VSB specification, Impulse blanker). It is a
+functional ECO on release 1.0's final database. The RTL and test changes are patches in
+`eco/`, applied to a copy under `build/eco`; the ECO stage takes the gate-level difference
+between release 1.0's synthesis and the patched copy's, proved equal to the latter, puts it
+into the routed database with every other cell locked in place, routes only the changed nets,
+repairs, fills and streams the GDS. Release 1.0's RTL, flow, configuration and pending rows
+stay as they were, and `make` still builds its database.
+
+The release run `release_1_1` (`runs/release_1_1.rst`) is one clone of the project, begun empty
+at commit 74f4edf: `make gds` (release 1.0), then at commit aa389d4 `make eco-gds`, then at
+commit 27ecf99 `make signoff SIGNOFF_FLAGS=--record`, which signed off both databases and ran
+the project's checks on both final netlists in 53 minutes, every part passing. The later
+commits change only documents, run records and `runs/signoff.csv`.
+
+**Neither release is signed off.** Release 1.0 gives `release_1_0b`'s verdict again, and
+release 1.1 gives SIGNOFF OPEN: 27 groups pass, `frozen`, `equiv` (against the patched
+synthesis), DRC and LVS among them, and `slack` and `electrical` stay open on the TDO pin alone,
+as in release 1.0 (`jtag_tdo` 1.647 ns late at the slow corner, and 10.34 pF on its pad where
+the pad's tables end at 10 pF; `runs/tdo_attempts.rst`).
+
+| target | specification | release 1.1 (`release_1_1`, 27ecf99) | release 1.0 (`release_1_0b`, 69066ec) |
+|---|---|---|---|
+| burst blanking | every symbol of a full-scale burst of 128 symbols | 128 of 128 (bench `burst`, BLANKED +129 with the probe); up to 3,424 by the specification's rule | 8 of 128 (same bench on release 1.0's RTL, which fails it) |
+| threshold after a burst | at most 25% above its level before | +6.25% (204 against 192) after 128 symbols; within 25% up to 512 symbols | past 511 from the tenth symbol |
+| level step by four | followed without reset, within a stated number of symbols | threshold above 448 after 100 symbols on the bench; at most 946 over 1,000 model steps, against 1,100 | followed |
+| throughput | at least 86.0 Msym/s | 86.10 Msym/s | 86.10 Msym/s |
+| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.026 ns setup at slow (func, bist); +1.375 at fast | +0.028 ns; +1.376 at fast |
+| modes | func, shift, capture, bist closed | all four met at every corner but `jtag_tdo`; hold +0.021 ns at fast, +0.063 at slow | the same; hold +0.058 at fast, +0.062 at slow |
+| JTAG TDO | 40% of TCK | -1.647 ns at slow (listed miss); met at typical and fast | -1.647 ns, the same |
+| ECO frozen figures | release 1.1's own targets | cells moved 0 (0), added 304 (330), removed 461, resized 0, nets rerouted 1,056 (1,200); ports, pins, outline, placement and clock tree unchanged | n/a |
+| MBIST | March C-, under 20,000 cycles | 5,272 cycles on the final netlist | 5,272 |
+| logic cells | about 31,000 | 29,881, 779,238 um2 of standard cells | 30,126, 780,825 um2 |
+| utilization | 52% | 52.0% (777,556 um2 of cells, 1,058,933 um2 of SRAMs), die 2700 x 2700 um | 52.1% |
+| scan chains | eight, lengths within 2% | eight of 776 to 777 flops, five lockups, shift passes on the final netlist; the chains are release 1.0's | the same |
+| hold buffers | under 8% of cell area | 0.38% (181 delay cells) | 0.38% |
+| static IR drop | 1.6% per rail at the workload's power | VDD 0.59% (7.07 mV), VSS 0.51% (6.07 mV) at 138.0 mW | the same, at 138.0 mW |
+| DRC, LVS | the kit's decks, no waiver | DRC 3 of 3, LVS 27 of 27; extra rules left out above 10,000 cells | the same |
+| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck was not run on release 1.1's GDS | passes; stricter deck at most 216.4 |
+| testbench | self-checking, against the model, twelve runs | 17 bench items (12 runs, `burst` and `levelstep` among them); mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | 17 items; 27/30, 17/20; 99.8%, 99.8% |
+
+Release 1.1's open points beside the TDO pin, all in the specification's Known limitations:
+below `BLANK_FACTOR` 12 a level step may be followed only at the next field sync; a burst over a
+field sync's whole PN511 window puts that channel on the direct path for a field; and once a
+symbol has been blanked (a burst, or a peak of strong NTSC interference) later decisions near
+the threshold can differ from release 1.0's. Two model tests that check claims of the change
+review fail and stay listed (`runs/release_1_1.rst`).
 
 ## Release 1.0
 
 Release 1.0 is the database of the run `release_1_0b` (`runs/release_1_0b.rst`): one fresh
 clone of commit 69066ec with an empty `build/`, the whole flow from synthesis to the filled GDS
-in `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` on its database. Its first
+in `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` (now `make handoff-1.0`) on its
+database. Its first
 sign-off read the pending list of that commit, which still held a TopMetal2 space row that
 nothing failed under any more, and failed `drc` for the stale row alone. Commit 1d8014f removed
 the row, and `make signoff SIGNOFF_FLAGS=--record` ran again in the same clone on the
@@ -47,23 +100,10 @@ The design is one flat sign-off level, so no separate flat-timing script is need
 is at commit afc3b22, and the one later RTL change is the TDO pad cell, from the timing report
 of `runs/tdo_attempts.rst`.
 
-| target | specification | measured | run and commit |
-|---|---|---|---|
-| throughput | at least 86.0 Msym/s | 86.10 Msym/s at the output bus | `release_1_0b`, 69066ec |
-| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.028 ns setup at slow (func and bist, worst over the register endpoints); +1.376 ns at fast | `release_1_0b`, 69066ec |
-| modes | func, shift, capture, bist closed | setup and hold met in all four at every corner, `jtag_tdo` aside; hold +0.058 ns at fast, +0.062 ns at slow, worst over the modes | `release_1_0b`, 69066ec |
-| JTAG TDO | 40% of TCK | -1.647 ns at the slow corner (listed miss, pad-bound); met at typical and fast | `release_1_0b`, 69066ec, `runs/tdo_attempts.rst` |
-| MBIST | March C-, under 20,000 cycles | 5,272 cycles at the TAP, RTL and final netlist; every fail flag seen | `release_1_0b`, 69066ec |
-| logic cells | about 31,000 | 30,126 (sign-off's count, buffers and ties aside), 780,825 um2 of standard cells | `release_1_0b`, 69066ec |
-| utilization | 52% (cells and SRAMs over core less keep-out) | 52.1% (779,143 um2 of cells, 1,058,933 um2 of SRAMs; the command's `utilisation_pct` 56.4%) on the 1980 um core, die 2700 x 2700 um | `release_1_0b`, 69066ec |
-| scan chains | eight, lengths within 2% | eight of 776 to 777 flops (0.13% apart), five lockup latches; shift passes on the final netlist | `release_1_0b`, 69066ec |
-| hold buffers | under 8% of cell area | 0.38% (181 delay cells, 2,956 um2) | `release_1_0b`, 69066ec |
-| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times) | VDD 0.59% (7.07 mV), VSS 0.51% (6.07 mV), each fed at its five pads, at 138.0 mW (typical corner) with all eight channels on the comb path | `release_1_0b`, 69066ec |
-| DRC, LVS | the kit's decks, no waiver | LVS 27 of 27; DRC passes, the TM2.b markers of `release_1_0` gone with the grid stage's fix; density passes; the extra rules are left out above 10,000 cells | `release_1_0b`, 69066ec |
-| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck reads at most 216.4 (an input of a survivor-memory SRAM); 70 markers, all from 200 to 220, at gates inside five SRAMs and one buffer, none above 220 | `release_1_0b`, 69066ec |
-| testbench | self-checking, against the model | 17 bench items pass, TAP boundary order included; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% | `release_1_0b`, 69066ec |
+Release 1.0's targets stand in the table above, beside release 1.1's.
 
-Six mutants survive, three of all modules and three of the control logic. Each changes a
+In both releases the same six mutants survive, three of all modules and three of the control
+logic. Each changes a
 register that is reloaded, or a path that is used, only where no pin can show the difference
 (the MBIST pass flag before a run, the comb delay line before lock, the second DDR word before
 the FIFO is ready, extra survivor reads on idle slots, the output queue's full case, and the byte
@@ -83,7 +123,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/granville.toml --only lock,design,bench,coverage,mutants`, the
-four-state X check, the flow through detailed placement (which fails on an unconstrained
+same for release 1.1's source copy with `signoff/granville_eco.toml`, the four-state X check, the flow through detailed placement (which fails on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the project's floorplan and scan check.
 
@@ -98,8 +138,12 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `
 | `make eco-timing` | the ECO database timed one mode and corner at a time, for the table of the flow against sign-off |
 | `make xcheck`, `make xcheck-netlist` | the four-state X check of the outputs after reset, on the RTL or on a netlist (`NETLIST=`, by default the flow's final netlist) |
 | `make scan-shift`, `make bist-netlist`, `make check-layout` | the project's own checks on a database or netlist (`ODB=`, `NETLIST=`) |
-| `make signoff` | the whole sign-off run on the final GDS and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | the hand-off views in `build/handoff`, after `make signoff` |
+| `make eco-copy`, `make eco-model`, `make eco-bench` | release 1.1's source copy in `build/eco` (release 1.0's sources with `eco/rtl.patch` and `eco/test.patch`, cases regenerated by its model), its model tests, and its lock, design and bench checks |
+| `make eco-bench-base` | release 1.0's RTL under release 1.1's bench, where the burst run fails |
+| `make eco-synth`, `make eco-flow`, `make eco-gds` | release 1.1's synthesis, the ECO stage on release 1.0's final database with its repair, and its finish, fill and sign-off views in `build/eco/granville` |
+| `make signoff` | both releases' sign-off runs on their final GDS and the project's own checks on both final netlists; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco-signoff` | release 1.1's part of `make signoff` alone |
+| `make handoff`, `make handoff-1.0` | the hand-off views of release 1.1 in `build/handoff`, or of release 1.0 in `build/handoff_1_0`, after `make signoff` |
 | `make pinout` | `doc/pinout.rst` from the final database, checked against the interface table |
 
 ## Layout of the repository
@@ -114,5 +158,6 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `
 | `flow/` | synthesis settings, constraints by mode and the project's Tcl stages |
 | `scripts/` | the project's own checks and the scripts that write its tables |
 | `views/` | the process monitor's abstract, Liberty and placeholder-GDS generator |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | release 1.1: the RTL and test patches, the copy and the gate-level difference scripts, the ECO and repair stages and their make rules |
+| `signoff/` | the sign-off configurations of both releases, the locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
