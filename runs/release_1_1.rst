@@ -217,7 +217,8 @@ netlists):
    burst: threshold 204 at the burst, 216 at the probe of 255
    BENCH PASS
 
-The same bench on release 1.0's RTL (``make eco-bench-base``, design ``design_base``) fails:
+The same bench on release 1.0's RTL (``make eco-bench-base``, design ``design_base``, run in
+the release clone after ``make signoff``) fails:
 
 .. code-block:: text
 
@@ -232,6 +233,14 @@ they check release 1.1's mean. The ``levelstep`` run gives ``FIGURE levelstep_sy
 the threshold passes 448 and stays above it 100 symbols after a step of the level by four.
 Over 1,000 model steps, 706 of them shortly before or inside a field sync segment, the longest
 is 946 symbols, against the specification's 1,100.
+
+Hand-off
+--------
+
+In the release clone after ``make signoff``, ``make handoff`` wrote release 1.1's views into
+``build/handoff`` (58 s) and ``make handoff-1.0`` release 1.0's into ``build/handoff_1_0``
+(61 s). Both pinouts are identical to ``doc/pinout.rst``, and release 1.0's netlist is the
+same file as its sign-off netlist.
 
 Failed or not run
 -----------------
