@@ -232,8 +232,8 @@ Release 1.1 change review
 -------------------------
 
 Release 1.1 changes the blanker's mean update, so that long impulse bursts stay blanked (Impulse
-blanker). Before the RTL patch, the change's plan was reviewed in the same way against the
-requirements and the specification, by a reviewer who had no part in it. The cases worked were
+blanker). The change's plan was reviewed in the same way against the requirements and the
+specification, apart from the change's own design and before the RTL patch was committed. The cases worked were
 bursts from the reset mean and from a steady level, across segment and field sync, across lock
 and a comb-to-direct switch, at the largest factor and the smallest floor, a register write and
 a soft reset in mid-burst, the level step, silence, trains of short impulses and saturation of
