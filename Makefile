@@ -8,7 +8,6 @@ all: place
 
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 model:
 	$(PYTHON) -m unittest discover -s model -t .
@@ -36,15 +35,13 @@ check-floorplan: place
 
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory eco-copy
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_ci
 	$(PYTHON) tb/xcheck/run_xcheck.py
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 	$(PYTHON) flow/scripts/check_floorplan.py --placed $(PLACED_ODB)
 
-# Every part runs, release 1.0's and then release 1.1's, and the target fails at the end if any
-# part failed. SIGNOFF_FLAGS can add --record once the figures are to be renewed.
+# Every part runs, and the target fails at the end if any part failed. SIGNOFF_FLAGS can add
+# --record once the figures are to be renewed.
 SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; \
@@ -57,7 +54,6 @@ signoff: gds
 	{ $(MAKE) --no-print-directory -j 4 eco-timing && \
 	  $(PYTHON) scripts/flow_vs_signoff.py $(FLOW_BUILD) build/signoff/granville/report.json \
 	  > build/signoff/flow_vs_signoff.rst; } || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo every part passed || echo a part failed)"; \
 	exit $$status
 

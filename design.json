@@ -76,13 +76,13 @@
       "+test=switch",
       "+test=backtoback +rx_delay_ns=1.1",
       "+test=impulses",
-      "+test=silent",
+      "+test=margins +then=silent",
       "+test=resets",
       "+test=mbist",
       "+test=tap",
-      "+test=registers",
-      "+test=mbist_fault +sram_fault=g_macro[5].u_sram:0:0:1:19 +fail_flag=13",
-      "+test=margins"
+      "+test=mbist_fault +then=registers +sram_fault=g_macro[5].u_sram:0:0:1:19 +fail_flag=13",
+      "+test=burst",
+      "+test=levelstep"
     ],
     "timescale": "1ns/1ps"
   },

@@ -59,7 +59,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco finish gds views ir flow-clean FORCE
+.PHONY: synth floorplan pdn place cts grt route eco finish gds handoff ir flow-clean FORCE
 
 PLACED_ODB = $(FLOW_BUILD)/4_place.odb
 
@@ -213,7 +213,7 @@ $(SIGNOFF_BUILD)/final.gds: $(FLOW_BUILD)/8_fill.gds $(FLOW_SCRIPTS)/layout_imag
 # extraction model; the slow and fast SPEF are its copies with capacitance scaled as sign-off
 # scales it, and the typical SPEF is the extraction itself.
 HANDOFF_DIR = $(PROJECT_HOME)/build/handoff
-views: $(SIGNOFF_BUILD)/final.gds $(FLOW_SCRIPTS)/handoff.tcl
+handoff: $(SIGNOFF_BUILD)/final.gds $(FLOW_SCRIPTS)/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(SIGNOFF_BUILD)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(SIGNOFF_BUILD)/final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v

@@ -7,6 +7,7 @@ PACKET_BYTES = 207
 SURVIVOR_DEPTH = 16
 DIRECT = 0
 COMB = 1
+MEAN_LIMIT = (1 << 14) - 1
 
 # readings of the specification where it is open or inconsistent
 #
@@ -249,13 +250,18 @@ class Channel:
         self.sent_count = 0
         self.blanked = 0
 
-    def blanker(self, symbol):
+    def threshold(self):
         registers = self.registers
+        return max((registers.blank_factor * (self.mean >> 5)) >> 2, registers.blank_floor)
+
+    def blanker(self, symbol):
         magnitude = min(abs(symbol), 511)
-        threshold = max((registers.blank_factor * (self.mean >> 5)) >> 2, registers.blank_floor)
-        clip = min(magnitude, threshold)
-        self.mean += ((clip << 5) - self.mean) >> 4
-        return magnitude > threshold
+        threshold = self.threshold()
+        if magnitude > threshold:
+            self.mean = min(self.mean + 1, MEAN_LIMIT)
+            return True
+        self.mean += ((magnitude << 5) - self.mean) >> 4
+        return False
 
     def segment_start(self, path_mode):
         if self.field_segment:
@@ -371,11 +377,14 @@ class Decoder:
         self.registers = registers or Registers()
         self.channels = [Channel(tag, self.registers, depth) for tag in range(CHANNELS)]
         self.hook = None
+        self.blanked_words = []
 
-    def run(self, words, path_writes=(), resets=()):
-        """decode bus words; path_writes and resets are (word index, value) pairs"""
+    def run(self, words, path_writes=(), resets=(), settings=()):
+        """decode bus words; path_writes and resets are (word index, value) pairs, settings are
+        (word index, Registers field, value) writes"""
         writes = sorted(path_writes)
         resets = sorted(resets)
+        settings = sorted(settings)
         path_mode = 0
         sent = []
         for index, word in enumerate(words):
@@ -383,11 +392,18 @@ class Decoder:
                 path_mode = writes.pop(0)[1]
             while resets and resets[0][0] <= index:
                 self.channels[resets.pop(0)[1]].reset()
+            while settings and settings[0][0] <= index:
+                _, name, value = settings.pop(0)
+                setattr(self.registers, name, value)
             if not (word >> 15) & 1:
                 continue
             tag = (word >> 10) & 7
-            result = self.channels[tag].word(signed_symbol(word), (word >> 13) & 1, (word >> 14) & 1,
-                                             (path_mode >> (2 * tag)) & 3, self.hook)
+            channel = self.channels[tag]
+            blanked = channel.blanked
+            result = channel.word(signed_symbol(word), (word >> 13) & 1, (word >> 14) & 1,
+                                  (path_mode >> (2 * tag)) & 3, self.hook)
+            if channel.blanked != blanked:
+                self.blanked_words.append((index, tag))
             if result is not None:
                 sent.append(SentByte(tag, result[0], result[1], result[2], index))
         return sent

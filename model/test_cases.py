@@ -155,6 +155,89 @@ class Cases(unittest.TestCase):
             self.assertTrue(0.2 * steps < case.channel_blanked[tag] < 0.8 * steps,
                             f"channel {tag}: {case.channel_blanked[tag]} of {steps} blanked")
 
+    def test_burst(self):
+        case = CASES["burst"]
+        checked = [tag for tag in case.tags if tag not in case.unchecked]
+        self.check_stream(case, erasures_allowed=True, tags=checked)
+        self.check_stream(case, "exp1", first_field=1, erasures_allowed=True, tags=checked)
+        erased = {byte.tag for byte in case.expected["exp"] + case.expected["exp1"] if byte.erasure}
+        self.assertEqual(erased, set(case.tags))
+
+        # every symbol of the burst and the probe after it is blanked, so the threshold at the
+        # probe is below a quarter over the threshold at the burst
+        between, length, before, at_probe, probe = case.figures
+        self.assertGreaterEqual(length, 128)
+        self.assertEqual(between, length + 1)
+        self.assertLess(at_probe, probe)
+        self.assertEqual(probe, 5 * before // 4)
+
+    # the model applies a setting at the word where its frame starts, the chip once the frame
+    # has ended, about 255 words later
+    def test_burst_settings_timing(self):
+        case = CASES["burst"]
+        outputs = []
+        for delay in (0, 150, make_cases.FRAME_WORDS):
+            path_writes, settings = make_cases.model_writes(case.spi, delay)
+            decoder = Decoder()
+            sent = decoder.run(case.words, path_writes, settings=settings)
+            outputs.append((sent, decoder.blanked_words))
+        for sent, blanked_words in outputs[1:]:
+            self.assertEqual(sent, outputs[0][0])
+            self.assertEqual(blanked_words, outputs[0][1])
+
+    # the model restarts every channel at the field sync after the soft reset; the chip drops
+    # the words while the reset is set and restarts when it clears
+    def test_burst_soft_reset_timing(self):
+        case = CASES["burst"]
+        soft_word = next(index for index, address, data in case.spi if address == make_cases.CONTROL_ADDRESS)
+        path_writes, settings = make_cases.model_writes(case.spi)
+        lock = {tag: case.marks[tag][1] for tag in case.tags}
+        reference = [(b.tag, b.data, b.erasure, b.seg_start) for b in case.expected["exp1"]]
+        for set_delay, clear_delay in ((200, 700), (255, 800), (300, 1000)):
+            words = list(case.words)
+            start = soft_word + set_delay
+            end = soft_word + clear_delay
+            words[start:end] = [0] * (end - start)
+            resets = [(index, tag) for index in (start, end) for tag in case.tags]
+            decoder = Decoder()
+            sent = decoder.run(words, path_writes, resets, settings)
+            after = [(b.tag, b.data, b.erasure, b.seg_start) for b in sent if b.word_index >= lock[b.tag]]
+            self.assertEqual(after, reference, f"soft reset from word {start} to {end}")
+            self.assertEqual([entry for entry in decoder.blanked_words if entry[0] >= end], case.blanked_words["exp1"])
+
+    def test_levelstep(self):
+        case = CASES["levelstep"]
+        tag, step, above, first, length, burst_tag = case.figures
+        stream = case.streams[0]
+        self.assertLess(np.abs(stream.symbols[stream.field_starts[0]:step]).max(), 130)
+        self.assertGreater(np.abs(stream.symbols[step:]).max(), 440)
+        reads = [data for _, address, data in case.spi if address & make_cases.READ_CHECK]
+        self.assertEqual(reads[0], 0)
+        self.assertGreater(reads[1], 0)
+        self.assertEqual(set(reads[1:]), {case.blanked})
+
+        # The threshold passes 448 and stays above it after the step's last blank, and nothing
+        # of the channel is blanked later, so the testbench finds that blank between two reads.
+        self.assertLessEqual(first, above)
+        self.assertLessEqual(length, above)
+        self.assertLessEqual(above, 1100)
+        _, flags = make_cases.blanker_trace(stream.symbols)
+        self.assertFalse(flags[step + above:].any())
+
+        # a burst over the whole comparison window leaves both sums at zero, so channel 6 turns
+        # direct and decodes the second field with wrong bytes and no erasures
+        self.assertEqual(burst_tag, 6)
+        self.assertEqual(decisions(case, 6), [COMB, DIRECT])
+        self.assertEqual(case.comparisons[6][1], (0, 0))
+        self.assertEqual((case.status >> 14) & 1, 0)
+        out = per_channel(case.expected["exp"])[6]
+        reference = transmitted(case, 6)
+        field_bytes = len(case.streams[1].tx_bytes[0])
+        self.assertEqual(out[:field_bytes], [(byte, False, k % 207 == 0) for k, byte in enumerate(reference[:field_bytes])])
+        second = [(data, erasure) for data, erasure, _ in out[field_bytes:]]
+        self.assertFalse(any(erasure for _, erasure in second))
+        self.assertGreater(sum(data != byte for (data, _), byte in zip(second, reference[field_bytes:])), 0)
+
     def test_marks(self):
         for case in CASES.values():
             for tag in case.tags:

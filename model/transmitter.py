@@ -45,6 +45,8 @@ class Impairments:
     sync_noise: float = 0.0
     steps: tuple = ()
     step_spacing: int = 48
+    bursts: tuple = ()
+    gain_step: tuple = ()
 
 
 @dataclass
@@ -194,6 +196,11 @@ def impair(ideal, field_starts, impairments, rng):
     n = np.arange(count)
     signal = ideal.astype(float)
 
+    # level step: (field, segment, position, gain), held to the end
+    if impairments.gain_step:
+        field_index, segment, position, gain = impairments.gain_step
+        signal[segment_index(field_starts, field_index, segment) + position:] *= gain
+
     # NTSC co-channel
     if impairments.interference:
         scale = np.full(count, 1.0)
@@ -220,6 +227,11 @@ def impair(ideal, field_starts, impairments, rng):
         signs = rng.choice((-1, 1), length)
         symbols[start:start + length] = signs * rng.integers(420, 512, length)
     symbols = np.clip(symbols, -512, 511)
+
+    # full-scale bursts, which may start in the lead-in (negative position)
+    for field_index, segment, position, length in impairments.bursts:
+        start = segment_index(field_starts, field_index, segment) + position
+        symbols[max(start, 0):start + length] = rng.choice((-1, 1), length)[max(-start, 0):] * 511
 
     for field_index, segment in impairments.silent_segments:
         start = segment_index(field_starts, field_index, segment)

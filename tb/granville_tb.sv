@@ -114,32 +114,22 @@ module granville_tb;
   `include "granville_tb_tap.svh"
   `include "granville_tb_tests.svh"
 
-  // run
-  initial begin
-    // resets fall at time 0, so that asynchronous resets act before any clock edge
-    rst_n = 1'b0;
-    jtag_trst_n = 1'b0;
-    streams_clear();
-    fork
-      #(30.0) reset_acted = 1'b1;
-    join_none
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("rx_delay_ns=%f", rx_delay_ns));
-    case (test_name)
-      "resets", "mbist", "tap": case_name = "resetwork";
-      "mbist_fault": case_name = "";
-      "registers": begin
-        case_name = "";
-        watchdog_ns = 1200000.0;
-      end
-      default: case_name = test_name;
+  // test sequence
+  string next_test = "";
+
+  function automatic string case_of(string name);
+    case (name)
+      "resets", "mbist", "tap": return "resetwork";
+      "mbist_fault", "registers": return "";
+      default: return name;
     endcase
-    void'($value$plusargs("case=%s", case_name));
-    if (test_name == "resets")
-      clk_run = 1'b0;
+  endfunction
+
+  task automatic run_test();
     $display("granville_tb: test %s, case %s, clk period %0.3f ns, rx bus change %0.2f ns after each edge",
              test_name, case_name == "" ? "none" : case_name, period_ns, rx_delay_ns);
-
+    if (test_name == "registers")
+      watchdog_ns = 1200000.0;
     if (case_name != "")
       load_case(case_name);
     arm_watchdog();
@@ -155,9 +145,64 @@ module granville_tb;
       "registers": run_registers();
       "workload": run_workload();
       "impulses": run_impulses();
+      "burst": run_burst();
+      "levelstep": run_levelstep();
       "direct", "switch", "backtoback", "silent", "margins": run_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // a second test (+then=NAME) starts from rst_n and jtag_trst_n with the bench's tables
+  // cleared, as a run of its own would
+  task automatic bench_restart();
+    rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    tap_state = TEST_LOGIC_RESET;
+    traffic_go = 1'b0;
+    clk_run = 1'b1;
+    test_mode = 1'b0;
+    #1000;
+    streams_clear();
+    expected_files = 0;
+    spi_count = 0;
+    status_known = 1'b0;
+    case_figures.delete();
+    read_count = 0;
+    silent_low = 0;
+    silent_high = 0;
+    input_index = 0;
+    traffic_started = 1'b0;
+    traffic_done = 1'b0;
+    byte_times.delete();
+    watchdog_ns = 400000.0;
+    drive_word('0);
+    $display("%s: bench restarted for test %s", now_ns(), next_test);
+  endtask
+
+  // run
+  initial begin
+    // resets fall at time 0, so that asynchronous resets act before any clock edge
+    rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    streams_clear();
+    fork
+      #(30.0) reset_acted = 1'b1;
+    join_none
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", next_test));
+    void'($value$plusargs("rx_delay_ns=%f", rx_delay_ns));
+    case_name = case_of(test_name);
+    void'($value$plusargs("case=%s", case_name));
+    if (test_name == "resets")
+      clk_run = 1'b0;
+    run_test();
+
+    if (next_test != "") begin
+      bench_restart();
+      test_name = next_test;
+      case_name = case_of(test_name);
+      run_test();
+    end
     finish_run();
   end
 

@@ -31,16 +31,25 @@
     end
   end
 
-  real watchdog_ns = 400000.0;
+  real     watchdog_ns = 400000.0;
+  realtime watchdog_end = 0;
+  bit      watchdog_armed = 1'b0;
 
+  // a second test in the run moves the deadline on
   task automatic arm_watchdog();
-    fork
-      begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
-        finish_run();
-      end
-    join_none
+    watchdog_end = $realtime + watchdog_ns;
+    if (!watchdog_armed) begin
+      watchdog_armed = 1'b1;
+      fork
+        begin
+          while ($realtime < watchdog_end) begin
+            #(watchdog_end - $realtime);
+          end
+          fail($sformatf("watchdog: test still going after %0.0f ns", watchdog_ns));
+          finish_run();
+        end
+      join_none
+    end
   endtask
 
   // output bus at the pins, judged once rst_n has had time to act

@@ -113,3 +113,58 @@
       fail($sformatf("OUT_DROPS %0d", value));
     end
   endtask
+
+  // register reads that the vectors hold to the model, each with the symbols of every channel
+  // driven when its frame started
+  int          read_count = 0;
+  int          read_words [64];
+  int          read_values [64];
+  int          read_symbols [64][8];
+
+  task automatic read_check(int index, logic [6:0] address, logic [15:0] want);
+    logic [15:0] value;
+    if (read_count < 64) begin
+      read_words[read_count] = index;
+      for (int c = 0; c < 8; c++) begin
+        read_symbols[read_count][c] = symbols_driven[c];
+      end
+    end
+    spi_read(address, value);
+    $display("%s: SPI %02h read %0d at word %0d, model %0d", now_ns(), address, value, index, want);
+    if (value != want) begin
+      fail($sformatf("SPI %02h read %0d at word %0d, model %0d", address, value, index, want));
+    end
+    if (read_count < 64) begin
+      read_values[read_count] = int'(value);
+      read_count++;
+    end
+  endtask
+
+  // SPI frames that the vectors ask for, started when the bus reaches their word. Address bit 7
+  // marks a read held to the data field, and CONTROL sets and clears the soft reset, which
+  // restarts the expected streams
+  task automatic apply_spi_vectors();
+    fork
+      for (int i = 1; i <= spi_count; i++) begin
+        int          index;
+        logic [6:0]  address;
+        logic [15:0] data;
+        index = int'(spi_words[i][55:24]);
+        address = spi_words[i][22:16];
+        data = spi_words[i][15:0];
+        wait (input_index >= index);
+        if (spi_words[i][23]) begin
+          read_check(index, address, data);
+        end
+        else if (address == REG_CONTROL && data[0]) begin
+          soft_reset_set();
+        end
+        else if (address == REG_CONTROL) begin
+          soft_reset_clear();
+        end
+        else begin
+          spi_write(address, data);
+        end
+      end
+    join_none
+  endtask

@@ -5,6 +5,9 @@
   localparam int CHANNEL_BYTES = 4096;
   localparam real EDGE_NS = 10.0;
 
+  // case files, named from the project root, where the bench runs
+  localparam string CASES_DIR = "tests/cases/";
+
   // a release this near a channel's field sync leaves open where the channel locks, so the
   // bench refuses to judge it
   localparam int RESTART_MARGIN = 48;
@@ -25,10 +28,12 @@
   int          transmitted_count [8];
   int          spi_count = 0;
 
-  // STATUS and BLANKED at the end of the case, when the model gives them
+  // STATUS and BLANKED at the end of the case, when the model gives them, and the case's own
+  // figures that follow them
   bit          status_known = 1'b0;
   logic [15:0] expected_status;
   logic [15:0] expected_blanked;
+  int          case_figures [$];
 
   // transport bytes sent over silent segments, or decided before the trellis has left the
   // state that the silence put it in (D turns of every encoder, 48 bytes), are not held to
@@ -50,7 +55,7 @@
     string base;
     string path;
     int    count;
-    base = {"tests/cases/", name};
+    base = {CASES_DIR, name};
 
     path = {base, ".in.hex"};
     if (!file_exists(path)) begin
@@ -135,13 +140,16 @@
     path = {base, ".status.hex"};
     if (file_exists(path)) begin
       $readmemh(path, byte_words);
-      if (byte_words[0] != 32'd2) begin
+      if (byte_words[0] < 32'd2 || byte_words[0] > 32'd16) begin
         fail($sformatf("%s holds %0d lines", path, byte_words[0]));
         finish_run();
       end
       expected_status = byte_words[1][15:0];
       expected_blanked = byte_words[2][15:0];
       status_known = 1'b1;
+      for (int i = 3; i <= int'(byte_words[0]); i++) begin
+        case_figures.push_back(int'(byte_words[i][15:0]));
+      end
     end
 
     $display("case %s: %0d words, %0d fields, %0d expected streams, %0d SPI writes",
@@ -155,6 +163,7 @@
   bit  traffic_go = 1'b0;
   bit  traffic_started = 1'b0;
   bit  traffic_done = 1'b0;
+  int  symbols_driven [8];
 
   task automatic drive_word(logic [15:0] word);
     {rx_valid, rx_field_sync, rx_seg_sync, rx_tag, rx_sym} = word;
@@ -162,18 +171,24 @@
 
   // each word is launched rx_delay_ns after an rx_clk edge, word 0 after a rising one
   initial begin : input_drive
-    wait (traffic_go);
-    @(posedge rx_clk);
-    traffic_started = 1'b1;
-    while (input_index < input_count) begin
+    forever begin
+      wait (traffic_go);
+      @(posedge rx_clk);
+      traffic_started = 1'b1;
+      while (input_index < input_count) begin
+        #(rx_delay_ns);
+        drive_word(input_words[input_index + 1][15:0]);
+        if (input_words[input_index + 1][15]) begin
+          symbols_driven[input_words[input_index + 1][12:10]]++;
+        end
+        input_index++;
+        @(rx_clk);
+      end
       #(rx_delay_ns);
-      drive_word(input_words[input_index + 1][15:0]);
-      input_index++;
-      @(rx_clk);
+      drive_word('0);
+      traffic_done = 1'b1;
+      wait (!traffic_go);
     end
-    #(rx_delay_ns);
-    drive_word('0);
-    traffic_done = 1'b1;
   end
 
   // words of the bench's own, after the vectors have ended
@@ -186,18 +201,6 @@
     @(rx_clk);
     #(rx_delay_ns);
     drive_word('0);
-  endtask
-
-  // SPI writes that the vectors ask for, started when the bus reaches their word
-  task automatic apply_spi_vectors();
-    fork
-      for (int i = 1; i <= spi_count; i++) begin
-        int index;
-        index = int'(spi_words[i][55:24]);
-        wait (input_index >= index);
-        spi_write(7'(spi_words[i][23:16]), spi_words[i][15:0]);
-      end
-    join_none
   endtask
 
   // expected output streams
@@ -218,6 +221,7 @@
   // clear the tables, which a gate-level run fills at random
   function automatic void streams_clear();
     for (int c = 0; c < 8; c++) begin
+      symbols_driven[c] = 0;
       for (int f = 0; f < 8; f++) begin
         marks[c][f] = -1;
       end

@@ -66,7 +66,7 @@
 
   // boundary cell order as the BSDL gives it, one cell a line from bit 0: port, bit (0 for a
   // scalar port) and function, after a line that starts with the count in hex
-  localparam string BOUNDARY_ORDER = "tests/cases/boundary_order.txt";
+  localparam string BOUNDARY_ORDER = {CASES_DIR, "boundary_order.txt"};
   localparam int    CODE_BITS = $clog2(BOUNDARY_LENGTH + 1);
 
   string                      order_port [BOUNDARY_LENGTH];

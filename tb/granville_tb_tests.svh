@@ -335,6 +335,83 @@
     spi_expect(REG_BLANKED, 16'h0000, "after a write");
   endtask
 
+  // full-scale bursts, the first two reads of BLANKED taken around the burst and its probe on
+  // channel 0. The figures are the count between those reads, the burst length, the
+  // thresholds at the burst's first symbol and at the probe, and the probe's magnitude
+  task automatic run_burst();
+    run_stream();
+    if (read_count < 2 || case_figures.size() < 5) begin
+      fail("bench: the burst case needs two BLANKED reads and five figures");
+      return;
+    end
+    $display("burst: BLANKED rose by %0d over the %0d-symbol burst and its probe (model %0d)",
+             read_values[1] - read_values[0], case_figures[1], case_figures[0]);
+    $display("burst: threshold %0d at the burst, %0d at the probe of %0d", case_figures[2], case_figures[3],
+             case_figures[4]);
+    $display("FIGURE burst_blanked %0d", read_values[1] - read_values[0]);
+  endtask
+
+  function automatic string path_name(logic comb);
+    if (comb) begin
+      return "comb";
+    end
+    return "direct";
+  endfunction
+
+  // a level step by four on one channel, and a burst over the whole comparison window of
+  // another. The figures are the stepped channel, the step's symbol in its stream, the symbols
+  // from the step to the first from which the threshold stays above 448, to the first above 448
+  // and through the step's last blank, and the burst's channel. BLANKED must rise for the last
+  // time between the two reads around that blank, and stay flat to a read past the first figure
+  task automatic run_levelstep();
+    int          tag;
+    int          step;
+    int          above;
+    int          first;
+    int          length;
+    int          burst_tag;
+    int          rise;
+    logic [15:0] status;
+    run_stream();
+    if (read_count < 3 || case_figures.size() < 6) begin
+      fail("bench: the level step case needs BLANKED reads and six figures");
+      return;
+    end
+    tag = case_figures[0];
+    step = case_figures[1];
+    above = case_figures[2];
+    first = case_figures[3];
+    length = case_figures[4];
+    burst_tag = case_figures[5];
+    rise = 0;
+    for (int r = 1; r < read_count; r++) begin
+      if (read_values[r] != read_values[r - 1]) begin
+        rise = r;
+      end
+    end
+    $display("level step: channel %0d, BLANKED %0d at symbol %0d after the step, %0d at symbol %0d, held to symbol %0d",
+             tag, read_values[0], read_symbols[0][tag] - step, read_values[rise], read_symbols[rise][tag] - step,
+             read_symbols[read_count - 1][tag] - step);
+    $display("level step: model threshold above 448 from symbol %0d after the step (first at %0d), last blank at symbol %0d",
+             above, first, length - 1);
+    $display("FIGURE levelstep_symbols %0d", above);
+    if (rise == 0 || read_symbols[rise - 1][tag] >= step + length || read_symbols[rise][tag] < step + length
+        || read_symbols[read_count - 1][tag] < step + above) begin
+      fail($sformatf("level step: BLANKED last rose between symbols %0d and %0d after the step, held to symbol %0d, model blank at %0d and threshold above 448 from %0d",
+                     read_symbols[rise > 0 ? rise - 1 : 0][tag] - step, read_symbols[rise][tag] - step,
+                     read_symbols[read_count - 1][tag] - step, length - 1, above));
+    end
+
+    // both comparator sums stay zero, so the automatic choice is direct
+    spi_read(REG_STATUS, status);
+    $display("whole-window burst: channel %0d on the %s path, model %s", burst_tag, path_name(status[8 + burst_tag]),
+             path_name(expected_status[8 + burst_tag]));
+    if (status[8 + burst_tag] != expected_status[8 + burst_tag]) begin
+      fail($sformatf("whole-window burst: channel %0d path %0d, model %0d", burst_tag, status[8 + burst_tag],
+                     expected_status[8 + burst_tag]));
+    end
+  endtask
+
   // rst_n in mid-traffic, released just before an rx_clk edge that captures a valid word, with
   // an SPI write that starts in the reset and must be ignored
   task automatic rst_n_pulse();
@@ -626,6 +703,7 @@
 
     check_drop_saturation();
     check_blank_clamp();
+    check_blank_saturation();
     check_test_mode_reset();
   endtask
 
@@ -684,6 +762,51 @@
     // automatic choice stays direct
     spi_expect(REG_STATUS, 16'h0008, "with channel 3 locked on zeros");
     spi_expect(REG_BLANKED, 16'h0001, "after one symbol of -512");
+  endtask
+
+  // the mean saturates at 16383. BLANK_MEAN 511 puts the mean 31 units below that after a soft
+  // reset, and with factor and floor 0 every word of channel 3's field sync segment is blanked.
+  // Factor 15 is written inside that segment, so the saturated mean sets the threshold at 1916
+  // and no symbol of 200 in the data segment that follows is blanked. A mean that wrapped would
+  // have climbed back to about 800 by then, which blanks them
+  task automatic check_blank_saturation();
+    logic [15:0] word;
+    logic [15:0] status;
+    spi_write(REG_BLANK_MEAN, 16'h01FF);
+    spi_write(REG_BLANK_FACTOR, 16'h0000);
+    spi_write(REG_BLANK_FLOOR, 16'h0000);
+    spi_write(REG_CONTROL, 16'h0001);
+    spi_write(REG_CONTROL, 16'h0000);
+    spi_write(REG_BLANKED, 16'h0000);
+    for (int index = 0; index < 832 + 64; index++) begin
+      word = 16'h8C00 | 16'h00C8;
+      if (index == 0) begin
+        word |= 16'h6000;
+      end
+      if (index == 832) begin
+        word |= 16'h2000;
+      end
+      if (index == 100) begin
+        fork
+          spi_write(REG_BLANK_FACTOR, 16'h000F);
+        join_none
+      end
+      @(rx_clk);
+      #(rx_delay_ns);
+      drive_word(word);
+    end
+    @(rx_clk);
+    #(rx_delay_ns);
+    drive_word('0);
+    #2000;
+    spi_read(REG_STATUS, status);
+    if (status[7:0] != 8'h08) begin
+      fail($sformatf("STATUS %04h with channel 3 locked after the soft reset", status));
+    end
+    spi_expect(REG_BLANKED, 16'h0000, "after symbols of 200 at factor 15 with the mean saturated");
+    spi_write(REG_BLANK_MEAN, 16'h0040);
+    spi_write(REG_BLANK_FACTOR, 16'h000C);
+    spi_write(REG_BLANK_FLOOR, 16'h00A0);
   endtask
 
   // in test_mode rst_n reaches every domain straight, but the input FIFO's write side still
