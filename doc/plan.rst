@@ -173,9 +173,10 @@ segment or a recirculated sync slot. The accumulators clear at position 0 of eac
 segment. At position 515 the channel's automatic choice becomes comb when the comb sum is less
 than the direct sum, and direct otherwise. It resets to direct.
 
-PN511 bit ``n`` (segment position ``4 + n``) is ``a(n)``, with ``a(0..8)`` = 0, 1, 0, 0, 0, 0, 0,
-0, 0 and ``a(n+9) = a(n+7) xor a(n+6) xor a(n+4) xor a(n+3) xor a(n+1) xor a(n)``, the
-generator polynomial of the A/53 PN511.
+PN511 bit ``n`` (segment position ``4 + n``) is ``a(n)``, with ``a(0..8)`` = 0, 0, 0, 0, 0, 0, 0,
+1, 0 and ``a(n+9) = a(n+7) xor a(n+6) xor a(n+4) xor a(n+3) xor a(n+1) xor a(n)``. This is the
+generator ``x^9 + x^7 + x^6 + x^4 + x^3 + x + 1`` of ATSC A/53 Part 2 (field sync) with its
+pre-load 010000000, and the sequence begins 0000 0001 0111 1111 1100 1010 1010 1110.
 
 Path register
 ~~~~~~~~~~~~~
@@ -202,14 +203,15 @@ Encoder and precoder
 
 Each of the 12 encoders takes a dibit X2 X1 per turn. The precoder gives ``Y2 = X2 xor Y2'``,
 with ``Y2'`` that encoder's previous ``Y2``, and ``Z2 = Y2``. The 4-state code has state
-``(s1, s0)``: ``Z1 = X1``, ``Z0 = s0``, next ``s1 = s0 xor X1`` and next ``s0 = s1``. The
-4-state index is ``2*s1 + s0``.
+``(s1, s0)``: ``Z1 = X1``, ``Z0 = s0``, next ``s1 = s0`` and next ``s0 = s1 xor X1``, so
+that ``Z0(t+1) = X1(t) xor Z0(t-1)`` as in the trellis encoder of ATSC A/53 Part 2. The 4-state
+index is ``2*s1 + s0``.
 
 Direct path (4 states)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each state ``(a, b)`` has two predecessors, one for each ``i`` = X1: state ``(b, a xor i)`` with
-branch label ``Z1 = i``, ``Z0 = a xor i``. A label ``k = 2*Z1 + Z0`` has two levels,
+Each state ``(a, b)`` has two predecessors, one for each ``i`` = X1: state ``(b xor i, a)`` with
+branch label ``Z1 = i``, ``Z0 = a``. A label ``k = 2*Z1 + Z0`` has two levels,
 ``r0 = 16 * (2*k - 7)`` (Z2 = 0) and ``r1 = r0 + 128`` (Z2 = 1).
 
 Comb path (8 states)
@@ -217,9 +219,9 @@ Comb path (8 states)
 
 The comb output of an encoder is the difference of its current and previous levels, so its
 trellis adds the previous ``Z1`` to the state: ``(s1, s0, z1p)`` with index
-``4*s1 + 2*s0 + z1p``. The previous ``Z0`` is then ``s1 xor z1p``. Each state ``(a, b, z)`` has
-two predecessors, one for each ``j`` = z1p: state ``(b, a xor z, j)``. The branch has
-``Z1 = z``, ``Z0 = a xor z``, ``Z1p = j``, ``Z0p = b xor j`` and the coded difference
+``4*s1 + 2*s0 + z1p``. The previous ``Z0`` is then ``s1``. Each state ``(a, b, z)`` has
+two predecessors, one for each ``j`` = z1p: state ``(b xor z, a, j)``. The branch has
+``Z1 = z``, ``Z0 = a``, ``Z1p = j``, ``Z0p = b xor z`` and the coded difference
 ``c = 2*(Z1 - Z1p) + (Z0 - Z0p)`` (-3 to 3). The uncoded bit appears as ``X2 = Z2 xor Z2p``: a
 difference of 0 for X2 = 0 and of +8 or -8 levels for X2 = 1, so the comb path decides X2
 directly and needs no postcoder.

@@ -50,7 +50,7 @@ def signed_symbol(word):
 
 
 def pn511():
-    bits = [0, 1, 0, 0, 0, 0, 0, 0, 0]
+    bits = [0, 0, 0, 0, 0, 0, 0, 1, 0]
     for n in range(511 - 9):
         bits.append(bits[n + 7] ^ bits[n + 6] ^ bits[n + 4] ^ bits[n + 3] ^ bits[n + 1] ^ bits[n])
     return bits
@@ -82,7 +82,7 @@ def direct_branches():
     table = []
     for state in range(4):
         a, b = state >> 1, state & 1
-        table.append([(2 * b + (a ^ i), 2 * i + (a ^ i), i) for i in (0, 1)])
+        table.append([(2 * (b ^ i) + a, 2 * i + a, i) for i in (0, 1)])
     return table
 
 
@@ -92,8 +92,8 @@ def comb_branches():
         a, b, z = state >> 2, (state >> 1) & 1, state & 1
         row = []
         for j in (0, 1):
-            difference = 2 * (z - j) + ((a ^ z) - (b ^ j))
-            row.append((4 * b + 2 * (a ^ z) + j, difference, z))
+            difference = 2 * (z - j) + (a - (b ^ z))
+            row.append((4 * (b ^ z) + 2 * a + j, difference, z))
         table.append(row)
     return table
 

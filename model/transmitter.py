@@ -72,7 +72,7 @@ class Encoders:
         z2 = x2 ^ self.previous[encoder]
         self.previous[encoder] = z2
         s1, s0 = self.states[encoder]
-        self.states[encoder] = (s0 ^ x1, s1)
+        self.states[encoder] = (s0, s1 ^ x1)
         return 16 * (2 * (4 * z2 + 2 * x1 + s0) - 7)
 
 

@@ -10,7 +10,7 @@ module pn511 #(
     logic [510:0]  bits;
     logic [1023:0] table_bits;
     bits = '0;
-    bits[1] = 1'b1;
+    bits[7] = 1'b1;
     for (int n = 0; n < 502; n++) begin
       bits[n+9] = bits[n+7] ^ bits[n+6] ^ bits[n+4] ^ bits[n+3] ^ bits[n+1] ^ bits[n];
     end

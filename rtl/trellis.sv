@@ -54,7 +54,7 @@ module trellis
 
   // comb state (a, b, z) is 4a + 2b + z, direct state (a, b) is 2a + b
   function automatic logic [2:0] comb_predecessor(logic [2:0] state, logic choice);
-    return {state[1], state[2] ^ state[0], choice};
+    return {state[1] ^ state[0], state[2], choice};
   endfunction
 
   // label index c + 3 of the coded difference c
@@ -64,18 +64,18 @@ module trellis
     logic z1_previous;
     logic z0_previous;
     z1 = state[0];
-    z0 = state[2] ^ state[0];
+    z0 = state[2];
     z1_previous = choice;
-    z0_previous = state[1] ^ choice;
+    z0_previous = state[1] ^ state[0];
     return 3'(2 * (int'(z1) - int'(z1_previous)) + int'(z0) - int'(z0_previous) + 3);
   endfunction
 
   function automatic logic [1:0] direct_predecessor(logic [1:0] state, logic choice);
-    return {state[0], state[1] ^ choice};
+    return {state[0] ^ choice, state[1]};
   endfunction
 
   function automatic logic [1:0] direct_label(logic [1:0] state, logic choice);
-    return {choice, state[1] ^ choice};
+    return {choice, state[1]};
   endfunction
 
   // T1: symbol in, context and first survivor reads
