@@ -112,15 +112,13 @@ symbol:
 * a blanked symbol raises the mean by one unit of 1/32, and the mean saturates at 16383
 
 ``mean`` resets to ``BLANK_MEAN << 5``. The floor bounds the threshold from below, so a silent
-input cannot leave every later symbol blanked. This is the rule of release 1.1. In release 1.0 a
-blanked symbol updated the mean like any other symbol, with ``min(mag, threshold)`` in place of
-``mag`` (see Known limitations).
+input cannot leave every later symbol blanked.
 
 At the reset settings (factor 3.0, floor 160) and a channel's steady level (mean 64, threshold
 192) the blanker behaves as follows.
 
 * A burst of full-scale symbols is blanked while ``3 * (mean >> 5)`` stays below 511, which is
-  for the first 3,424 symbols (318 us at 10.76 Msym/s). Release 1.0 blanked 9.
+  for the first 3,424 symbols (318 us at 10.76 Msym/s).
 * A burst of 128 symbols raises the mean by 4 and the threshold by 12, to 204 (6.25%). Where the
   steady mean has fallen below 53.3, the floor sets the threshold before the burst, and the rise
   is at most 12 on 160 (7.5%). The rise stays within the limit of 25% for bursts of up to 512
@@ -139,9 +137,6 @@ At the reset settings (factor 3.0, floor 160) and a channel's steady level (mean
 * With no symbol below the threshold at all (a constant magnitude ``A`` in place of data), the
   mean reaches the level that ends blanking after ``(ceil(A / 3) - 64) * 32`` symbols, 2,752 for
   ``A`` = 448.
-* While no symbol is blanked, the mean, the blank flags, the erasures and ``BLANKED`` are those of
-  release 1.0. After a blanked symbol (a burst, or a peak of strong NTSC interference) the mean
-  differs from release 1.0's, so later decisions near the threshold can differ.
 
 Comb
 ~~~~
@@ -312,23 +307,18 @@ Known limitations
 * A start turn clears the blank history, so on the direct path a blanked symbol among the last
   12 of the lock field sync (the previous symbols of the first turns) does not flag the first
   byte, although that byte's first bit is postcoded with it.
-* In release 1.0 a blanked symbol raised the mean by its clipped magnitude. At a factor of 3.0,
-  a burst of full-scale symbols lifted the threshold past 511 from its tenth symbol, and the rest
-  of the burst was not blanked. Release 1.1 raises the mean by one unit for a blanked symbol.
-* Below a factor of 3.0 (``BLANK_FACTOR`` under 12), release 1.1 may not follow a step of the
+* Below a factor of 3.0 (``BLANK_FACTOR`` under 12), the blanker may not follow a step of the
   level by four until the next field sync. The symbols of the lowest level (64) that pass hold
   the mean near 65, and at a factor of 2.75 the threshold (178) stays below the second level
   (192), so three levels in four stay blanked. The blanked PN511 symbols of the next field
-  sync then raise the mean, and each of ten model runs followed the step by then. Release 1.0
-  followed it within a few dozen symbols. A soft reset with ``BLANK_MEAN`` set to the new
+  sync then raise the mean, and each of ten model runs followed the step by then. A soft reset with ``BLANK_MEAN`` set to the new
   level, or a higher factor, ends it at once.
 * A burst that covers the whole comparison window of a field sync segment (positions 16 to 514,
   499 symbols or more) is blanked, so both sums stay zero and the channel's automatic choice
   becomes direct for the next field. A channel that needs the comb then decodes that field with
-  wrong bytes and no erasures. Release 1.0, whose blanker stopped after nine symbols, decided on
-  sums that the burst had filled. Keeping the choice needs a flag of its own for each channel,
-  because a clean field also leaves both sums at zero, and release 1.1 adds no register. A
-  burst over most of the window leaves a choice on a few terms.
+  wrong bytes and no erasures. Keeping the choice needs a flag of its own for each channel,
+  because a clean field also leaves both sums at zero. A burst over most of the window leaves a
+  choice on a few terms.
 * The previous-symbol sign that seeds the precoder state at a start or a comb-to-direct switch is
   a raw slicer decision, so it is wrong where noise and interference exceed one level spacing on
   a +1 or -1 symbol.
@@ -823,72 +813,3 @@ scripts: utilization as defined above, keep-out contents, pin sides, chain count
 lockup latches, hold-buffer share, BIST cycles on the final netlist, and the scan shift through
 every chain. Faults found in review, their fixes and the runs that cover them are listed in the
 design review record.
-
-Release 1.1
------------
-
-Release 1.1 changes one rule of the impulse blanker, so that long bursts stay blanked (Impulse
-blanker). It is made as a functional ECO on release 1.0's final database, and release 1.0 stays
-buildable beside it. No register, port, pin or clock changes, so the scan chains, the clock
-tree, the pad ring and the interface are release 1.0's.
-
-Change
-~~~~~~
-
-In release 1.0 the mean's next value chose among three sums: the magnitude, the floor and the
-product term, each clipped by the threshold. Release 1.1 keeps the magnitude sum for a symbol
-that is not blanked and gives a blanked symbol the mean plus one, saturating. The floor and
-product sums, with their multiplier, go. The sum that forms ``ceil(mean / 16)`` is one bit
-wider, because the mean now reaches 16383, where release 1.0's 14-bit sum would wrap.
-
-The patch to the RTL and the patch to the bench, cases and model are kept apart from release
-1.0's sources. The build applies both to a copy, which has its own design description, cases
-and synthesis.
-
-ECO
-~~~
-
-The patched copy is synthesized with release 1.0's settings, and only the blanker's module
-differs in function from release 1.0's synthesis. Its gate-level change is found by simulating both
-versions of the module on the same random values of its inputs and register outputs. Walking
-back from each register input and module output of the new version, a net whose values equal
-an old net's is taken from the old logic, and only the cells above it are new. The patched
-module is then proved equal to the new synthesis with the registers cut out (Yosys SAT), and a
-counterexample joins the vectors until the proof holds. Every register keeps its name and its
-place.
-
-The ECO stage on release 1.0's final database then:
-
-* removes the metal fill and the row fill cells
-* gives each changed register input's net its new driver, so that the net keeps its wiring
-  and its repair buffers
-* adds the new cells, and removes every cell of the module, repair buffers included, that
-  nothing reads any more
-* puts the new loads of a net that would exceed the fanout limit of eight behind buffers
-* places each new cell at the mean of the pins it connects and legalizes the new cells alone,
-  with every other cell locked
-* routes only the nets whose pins changed (global route in incremental mode, then detailed
-  route with the antenna repair of the flow)
-* repairs setup and hold on the extracted routing by sizing new cells and by buffering, with
-  every other cell locked and given its own size back
-* fills again and writes the GDS with seal ring and fill through the flow's own finish stages
-
-The base has no spare cells, so the ECO changes the base layers where new cells sit.
-
-Targets
-~~~~~~~
-
-The change list gives the ECO's own targets, which its sign-off checks on the frozen figures
-against release 1.0's final database:
-
-* ``cells_moved``: 0. Every cell of release 1.0 that stays is locked.
-* ``cells_added``: the blanker's 281 new cells and the buffers that keep every net within the
-  kit's fanout limit of eight (23, where the new cells read nets that repair had already
-  split into groups of eight), with room for a few buffers of setup and hold repair. The bound
-  is 330.
-* ``nets_rerouted``: the 548 nets whose pins change, and the neighbours that the detailed
-  router rips up and routes again to make room, about one for each. The bound is 1,200.
-
-Ports, pins, pin order, the outline, the placement of every other cell and the clock tree
-are held to release 1.0's. The removed cells and the row fill cells around the new ones are
-left out of the placement comparison. The ECO keeps the limits of release 1.0.
