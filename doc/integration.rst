@@ -35,7 +35,8 @@ Power-up and reset
 #. Start ``clk`` and ``rx_clk``, in either order.
 #. Release ``rst_n``. The ``clk`` and ``rx_clk`` domains leave reset through their own
    synchronisers. The input bus drops every word, without counting it, until the ``clk`` side's
-   release has crossed into ``rx_clk`` (four ``rx_clk`` rising edges at most).
+   release has crossed into ``rx_clk``. With ``clk`` running, every word captured from the
+   fifth rising ``rx_clk`` edge after the release is accepted.
 #. Configure over SPI. An SPI frame that started before the release reached ``clk`` is
    ignored until ``spi_cs_n`` rises. ``BLANK_MEAN`` acts only at a reset, so a new value is
    written with the soft reset set (``CONTROL`` = 1), and the soft reset is then cleared.
@@ -90,10 +91,14 @@ SPI
 ---
 
 The SPI slave uses mode 0 at up to 10 MHz, with each ``spi_sclk`` level held for at least
-45 ns, because the inputs are sampled in ``clk``. A frame is 24 bits, most significant first:
-read flag, 7-bit address, 16 data bits. Read data appears on ``spi_miso`` over the last 16
-bits. The usual settings are ``PATH_MODE`` (automatic path choice by default, or direct or comb
-per channel), and ``BLANK_FACTOR``, ``BLANK_FLOOR`` and ``BLANK_MEAN`` for the impulse blanker.
+45 ns, because the inputs are sampled in ``clk``. ``spi_cs_n`` and ``spi_sclk`` are synchronised
+separately, so ``spi_cs_n`` must fall at least 20 ns before the first rising ``spi_sclk`` edge,
+rise no earlier than the last falling edge, and stay high for at least 20 ns between frames.
+A frame that breaks these rules may be ignored, and nothing reports it. A frame is 24 bits,
+most significant first: read flag, 7-bit address, 16 data bits. Read data appears on
+``spi_miso`` over the last 16 bits. The usual settings are ``PATH_MODE`` (automatic path
+choice by default, or direct or comb per channel), and ``BLANK_FACTOR``, ``BLANK_FLOOR`` and
+``BLANK_MEAN`` for the impulse blanker.
 A ``PATH_MODE`` write takes effect at the channel's next segment boundary. ``STATUS`` shows each
 channel's lock and current path, and the counters clear when written.
 
@@ -111,8 +116,10 @@ It is run through the TAP:
    flag the failing macros. Refused (bit 2) means the soft reset was not set and nothing ran.
 #. Load MBIST_CTRL and shift in 0, which releases the start level. Another run needs a new
    rising level.
-#. Clear the soft reset. The SRAMs now hold March data, so every channel locks again at its
-   next field sync and starts its decoder contexts from start values.
+#. Clear the soft reset. It must stay set until done is read in step 3, because a channel
+   that locked during the run would have its start values blocked by the run and would not
+   start again. The SRAMs now hold March data, so every channel locks again at its next field
+   sync and starts its decoder contexts from start values.
 
 ``rst_n`` during a run stops it. A TAP reset during a run lets it complete.
 

@@ -59,11 +59,14 @@ must arrive in symbol order, and the bus may carry at most one word per edge.
 
 The FIFO holds 8 pairs. A pair that finds it full is dropped and its valid words are counted in
 ``FIFO_DROPS``, also while ``clk`` is stopped, up to 65,535 words in one stop. The count is
-kept in ``rx_clk`` in Gray code and reaches the register about 5 ``clk`` cycles after the drop. The input drops every word without counting it while ``rst_n`` is low, until
-``clk`` has released its reset and that release has crossed into ``rx_clk`` (four ``rx_clk``
-rising edges at most), and while the SPI soft reset is set. Words on the first ``rx_clk`` edges
-after ``rst_n`` rises are therefore dropped without a count, and words from the fourth rising
-edge on are accepted once the ``clk`` side has left reset.
+kept in ``rx_clk`` in Gray code and reaches the register about 5 ``clk`` cycles after the drop.
+A word dropped from a data segment leaves its channel's bytes wrong until the next ``rst_n`` or
+soft reset, so after ``FIFO_DROPS`` rises the soft reset must be set and cleared.
+
+The input drops every word without counting it while ``rst_n`` is low, until ``clk`` has
+released its reset and that release has crossed into ``rx_clk``, and while the SPI soft reset is
+set. Every word captured from the fifth rising ``rx_clk`` edge after ``rst_n`` rises is
+accepted, with ``clk`` running at its rate. Earlier words may be dropped.
 
 Output bus
 ----------
@@ -87,13 +90,17 @@ SPI
 The SPI slave uses mode 0 (SCLK idles low, data sampled on the rising edge and changed on the
 falling edge). The three SPI inputs are synchronised into ``clk`` with two flops and edge
 detected, so SCLK may run at 10 MHz at most, with each level held for at least 45 ns.
+``spi_cs_n`` falls at least 20 ns before the first rising SCLK edge, rises no earlier than the
+last falling SCLK edge, and stays high for at least 20 ns between frames.
 
 A frame is 24 bits, most significant first, while ``spi_cs_n`` is low: bit 23 is 1 for a read
 and 0 for a write, bits 22 to 16 the register address, bits 15 to 0 the write data. A write
 takes effect in the cycle after the 24th rising edge is detected. A frame that ends early is
-ignored. For a read, the register is sampled when bit 16, the last address bit, is detected, and the value appears on ``spi_miso`` over bits 15 to 0, each bit set after the
-falling SCLK edge before its rising edge. ``spi_miso`` is 0 at every other time. A frame that
-starts before ``rst_n``'s release has crossed into ``clk`` is ignored until ``spi_cs_n`` rises.
+ignored. For a read, the register is sampled when bit 16, the last address bit, is detected,
+and the value appears on ``spi_miso`` over bits 15 to 0, each bit set after the falling SCLK
+edge before its rising edge and held until the next falling edge or until ``spi_cs_n`` rises.
+``spi_miso`` is 0 at every other time. A frame that starts before ``rst_n``'s release has
+crossed into ``clk`` is ignored until ``spi_cs_n`` rises.
 
 Registers
 ~~~~~~~~~
@@ -203,12 +210,18 @@ MBIST start while decoding                 refused, nothing accesses the macros
 MBIST start while a run is going           ignored; the level must fall and rise again after
                                            the run to start another
 start level falls during a run             the run completes
+soft reset cleared during a run            not allowed. The soft reset must stay set until
+                                           MBIST_STATUS shows done
 TAP reset or ``jtag_trst_n`` during a run  the run completes; status reads again once the TAP
                                            is out of reset
 ``rst_n`` during a run                     the run stops, BIST_EN falls and the macros keep
                                            partial March data, replaced at each channel's lock
 word in the first ``rx_clk`` cycle after   dropped if the ``clk`` side is not ready, accepted
 a reset ends                               otherwise
+word around a soft reset change            the write acts at one point within 100 ns of its
+                                           24th rising SCLK edge. Words captured before that
+                                           point follow the old setting and words after it
+                                           the new one.
 FIFO empty                                 the front end waits; nothing is read
 FIFO full                                  the arriving pair is dropped and counted
 output queue full                          the arriving byte is dropped and counted
