@@ -123,8 +123,8 @@ reason = "each MBIST status bit enters jtag_tck through its own two-flop synchro
 
 [[crossing]]
 scheme = "other"
-from = ["rx_*", "clk", "rst_n", "spi_*", "u_core*"]
-to = ["*u_jtag_tap*"]
+from = ["rx_*", "clk", "rst_n", "spi_sclk", "spi_cs_n", "spi_mosi", "u_core.u_tx_interface.tx_*", "u_core.u_spi_regs.spi_miso"]
+to = ["u_core.u_jtag_tap.u_boundary.shift_stage"]
 reason = "boundary-scan capture cells sample the pads and the core's outputs only under SAMPLE or EXTEST, while the board test holds them still"
 
 [[crossing]]
