@@ -74,15 +74,15 @@
       "+test=workload",
       "+test=direct +rx_delay_ns=4.4",
       "+test=switch",
-      "+test=backtoback +rx_delay_ns=1.1",
+      "+test=backtoback +rx_delay_ns=1.1 +then=tones",
       "+test=impulses",
       "+test=margins +then=silent",
       "+test=resets",
       "+test=mbist",
       "+test=tap",
       "+test=mbist_fault +then=registers +sram_fault=g_macro[5].u_sram:0:0:1:19 +fail_flag=13",
-      "+test=burst",
-      "+test=levelstep"
+      "+test=burst +then=clean_direct",
+      "+test=levelstep +then=clean_comb"
     ],
     "timescale": "1ns/1ps"
   },

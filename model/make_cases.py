@@ -60,6 +60,9 @@ BURSTS = {
 # (channel, field, segment, position, address, value): factor 15 in mid-burst, floor 0 in silence
 BURST_SETTINGS = ((0, 1, 2, 150, 0x03, 15), (3, 1, 2, 400, 0x04, 0))
 
+# steady NTSC carriers whose strongest is one level spacing high
+TONES = 32.0
+
 # level step case: channel 5 steps by four in a data segment and stays there. Channel 6 needs the
 # comb and takes a burst over the whole comparison window of its second field sync, so both sums
 # stay zero and its automatic choice falls to direct for the field that follows
@@ -132,6 +135,12 @@ def case_list():
              reads=((0, 0, 2, 220), (0, 0, 2, 480)), probe=(0, 0, 2, 428)),
         Case("levelstep", (5, 6), 2, (1 / 4,) * 2, LEVEL_STEP, 1000, unchecked=(5,), step_reads=8,
              transmitted_fields={6: 1}),
+        Case("clean_direct", (0, 1, 2, 3), 1, (1 / 4,) * 4, {tag: Impairments() for tag in range(4)}, 1100,
+             path_mode=0x5555),
+        Case("clean_comb", (4, 5, 6, 7), 1, (1 / 4,) * 4, {tag: Impairments() for tag in range(4, 8)}, 1200,
+             path_mode=0xAAAA),
+        Case("tones", (1, 2, 5, 6), 2, (1 / 4,) * 4, {tag: Impairments(tones=TONES) for tag in (1, 2, 5, 6)},
+             1300),
     ]
 
 

@@ -47,6 +47,7 @@ class Impairments:
     step_spacing: int = 48
     bursts: tuple = ()
     gain_step: tuple = ()
+    tones: float = 0.0
 
 
 @dataclass
@@ -214,6 +215,12 @@ def impair(ideal, field_starts, impairments, rng):
             phase = rng.uniform(0, 2 * np.pi) + 2 * np.pi * impairments.drift * n
             tones += weight * np.cos(2 * np.pi * twelfths * n / 12.0 + phase)
         signal += impairments.interference * scale * envelope * tones
+
+    # NTSC carriers held on exact twelfths, which the comb removes entirely
+    if impairments.tones:
+        for twelfths, weight in NTSC_TONES:
+            phase = rng.uniform(0, 2 * np.pi)
+            signal += impairments.tones * weight * np.cos(2 * np.pi * twelfths * n / 12.0 + phase)
 
     # white noise, truncated at three sigma
     if impairments.noise:

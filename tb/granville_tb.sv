@@ -147,6 +147,8 @@ module granville_tb;
       "impulses": run_impulses();
       "burst": run_burst();
       "levelstep": run_levelstep();
+      "clean_direct": run_exact(1'b0);
+      "clean_comb", "tones": run_exact(1'b1);
       "direct", "switch", "backtoback", "silent", "margins": run_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -170,6 +172,7 @@ module granville_tb;
     read_count = 0;
     silent_low = 0;
     silent_high = 0;
+    erasure_fault = 1'b0;
     input_index = 0;
     traffic_started = 1'b0;
     traffic_done = 1'b0;

@@ -3,6 +3,8 @@
   localparam int BYTE_DEPTH = 1 << 17;
   localparam int FIELD_BYTES = 4 * 207;
   localparam int CHANNEL_BYTES = 4096;
+  // each encoder's last 15 decisions leave only when more input follows
+  localparam int UNSENT_BYTES = 48;
   localparam real EDGE_NS = 10.0;
 
   // case files, named from the project root, where the bench runs
@@ -40,6 +42,9 @@
   // the transmitted data
   int          silent_low = 0;
   int          silent_high = 0;
+
+  // a signal that the chosen path decodes exactly, where an erased byte is a fault
+  bit          erasure_fault = 1'b0;
 
   function automatic bit file_exists(string path);
     int fd;
@@ -283,6 +288,9 @@
                      byte_text(want), byte_text(value)));
     end
     position += source * FIELD_BYTES;
+    if (value[11] && erasure_fault) begin
+      fail($sformatf("channel %0d transport byte %0d erased", c, position));
+    end
     if (!value[11] && position < transmitted_count[c] && (position < silent_low || position >= silent_high) && value[7:0] != transmitted[c][position]) begin
       fail($sformatf("channel %0d transport byte %0d: %02h sent unflagged, %02h transmitted", c, position,
                      value[7:0], transmitted[c][position]));

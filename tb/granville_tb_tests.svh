@@ -358,6 +358,67 @@
     return "direct";
   endfunction
 
+  // bus word that carries a channel's given symbol after the start of its first field sync
+  function automatic int word_after_mark(int c, int symbols);
+    int count;
+    count = 0;
+    for (int index = marks[c][0]; index < input_count; index++) begin
+      if (input_words[index + 1][15] && input_words[index + 1][12:10] == 3'(c)) begin
+        if (count == symbols) begin
+          return index;
+        end
+        count++;
+      end
+    end
+    return input_count;
+  endfunction
+
+  // a signal that the path decodes without error. Every channel must be on that path in its
+  // first data segment whatever the model says, erase nothing, and send every transport byte
+  // as transmitted except the last 48
+  task automatic run_exact(logic comb);
+    logic [15:0] status;
+    int          path_word;
+    int          word;
+    erasure_fault = 1'b1;
+    power_up();
+    streams_restart("power-up");
+    apply_spi_vectors();
+    traffic_go = 1'b1;
+
+    // path 16 symbols into the first data segment
+    path_word = 0;
+    for (int c = 0; c < 8; c++) begin
+      if (channel_used[c]) begin
+        word = word_after_mark(c, 832 + 16);
+        path_word = (word > path_word) ? word : path_word;
+      end
+    end
+    wait_word(path_word, "path check");
+    spi_read(REG_STATUS, status);
+    for (int c = 0; c < 8; c++) begin
+      if (channel_used[c] && status[8 + c] != comb) begin
+        fail($sformatf("channel %0d on the %s path in its first data segment, expected %s", c,
+                       path_name(status[8 + c]), path_name(comb)));
+      end
+    end
+
+    drain();
+    expect_no_drops();
+    expect_status();
+
+    // bytes sent against bytes transmitted
+    for (int c = 0; c < 8; c++) begin
+      if (channel_used[c]) begin
+        $display("channel %0d: %0d of %0d transmitted bytes sent", c, stream_pos[c], transmitted_count[c]);
+        if (stream_source[c] != 0 || transmitted_count[c] <= UNSENT_BYTES
+            || stream_pos[c] != transmitted_count[c] - UNSENT_BYTES) begin
+          fail($sformatf("channel %0d: %0d bytes sent, %0d transmitted", c, stream_pos[c], transmitted_count[c]));
+        end
+      end
+    end
+  endtask
+
   // a level step by four on one channel, and a burst over the whole comparison window of
   // another. The figures are the stepped channel, the step's symbol in its stream, the symbols
   // from the step to the first from which the threshold stays above 448, to the first above 448
