@@ -128,9 +128,7 @@ RC counters clear on any write to their address. A write and an event in the sam
 the count at the number of events in that cycle (1, or 2 for a dropped pair of words). ``PATH_MODE`` is read by each channel at position 0 of every data segment, so a
 write takes effect at the next segment boundary; a write in the same cycle as the boundary takes
 effect at the one after. ``BLANK_FACTOR`` and ``BLANK_FLOOR`` act on the next word, and
-``BLANK_MEAN`` only at the next reset. Release 1.1 keeps every register of release 1.0 and
-changes only how a blanked symbol updates the blanker's mean (Granville-VSB specification,
-Impulse blanker), so ``BLANKED`` and the erasures of a long burst differ from release 1.0's. Setting the soft reset clears the decoder's state, each
+``BLANK_MEAN`` only at the next reset. Setting the soft reset clears the decoder's state, each
 channel's lock included, and drops the bytes still in the decoder and output queue. Clearing it
 lets each channel lock again at its next field sync.
 
