@@ -47,6 +47,7 @@ signoff: gds
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/granville || status=1; \
 	$(PYTHON) scripts/output_slack.py build/signoff/granville || status=1; \
+	$(PYTHON) scripts/capacitance_pins.py build/signoff/granville || status=1; \
 	$(MAKE) --no-print-directory scan-shift ODB=build/granville/final.odb || status=1; \
 	$(MAKE) --no-print-directory bist-netlist ODB=build/granville/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-layout ODB=build/granville/final.odb || status=1; \
