@@ -196,31 +196,32 @@ next accepted start or a ``clk`` domain reset.
 Requests that meet
 ------------------
 
-========================================== =====================================================
-case                                       outcome
-========================================== =====================================================
-SPI write to a counter in the cycle of an  the count becomes the number of events in
-event                                      that cycle
-SPI write to ``PATH_MODE`` at a segment    the boundary uses the old value
-boundary
-SPI read while the register changes        the value sampled after the address is returned
-MBIST start while decoding                 refused, nothing accesses the macros
-MBIST start while a run is going           ignored; the level must fall and rise again after
-                                           the run to start another
-start level falls during a run             the run completes
-soft reset cleared during a run            not allowed. The soft reset must stay set until
-                                           MBIST_STATUS shows done
-TAP reset or ``jtag_trst_n`` during a run  the run completes; status reads again once the TAP
-                                           is out of reset
-``rst_n`` during a run                     the run stops, BIST_EN falls and the macros keep
-                                           partial March data, replaced at each channel's lock
-word in the first ``rx_clk`` cycle after   dropped if the ``clk`` side is not ready, accepted
-a reset ends                               otherwise
-word around a soft reset change            the write acts at one point within 100 ns of its
-                                           24th rising SCLK edge. Words captured before that
-                                           point follow the old setting and words after it
-                                           the new one.
-FIFO empty                                 the front end waits; nothing is read
-FIFO full                                  the arriving pair is dropped and counted
-output queue full                          the arriving byte is dropped and counted
-========================================== =====================================================
+===================================================== ==============================================
+case                                                  outcome
+===================================================== ==============================================
+SPI write to a counter in the cycle of an event       the count becomes the number of events in that
+                                                      cycle
+SPI write to ``PATH_MODE`` at a segment boundary      the boundary uses the old value
+SPI read while the register changes                   the value sampled after the address is
+                                                      returned
+MBIST start while decoding                            refused, nothing accesses the macros
+MBIST start while a run is going                      ignored; the level must fall and rise again
+                                                      after the run to start another
+start level falls during a run                        the run completes
+soft reset cleared during a run                       not allowed. The soft reset must stay set
+                                                      until MBIST_STATUS shows done
+TAP reset or ``jtag_trst_n`` during a run             the run completes; status reads again once the
+                                                      TAP is out of reset
+``rst_n`` during a run                                the run stops, BIST_EN falls and the macros
+                                                      keep partial March data, replaced at each
+                                                      channel's lock
+word in the first ``rx_clk`` cycle after a reset ends dropped if the ``clk`` side is not ready,
+                                                      accepted otherwise
+word around a soft reset change                       the write acts at one point within 100 ns of
+                                                      its 24th rising SCLK edge. Words captured
+                                                      before that point follow the old setting and
+                                                      words after it the new one.
+FIFO empty                                            the front end waits; nothing is read
+FIFO full                                             the arriving pair is dropped and counted
+output queue full                                     the arriving byte is dropped and counted
+===================================================== ==============================================
