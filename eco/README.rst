@@ -9,7 +9,8 @@ their make rules (``eco.mk``). Its sign-off configuration is ``signoff/granville
 The design has since taken both patches into its own sources, and the current layout is a new
 run of the whole flow, so neither the build nor CI uses these files. They run at commit 8036189,
 where ``make eco-gds`` builds release 1.1 on release 1.0's database and ``make signoff`` signs
-off both (run ``release_1_1``).
+off both (run ``release_1_1``). ``eco_image.py`` drew ``doc/granville_eco.png``, the layout of
+release 1.1 with the ECO's new cells marked.
 
 No register, port, pin or clock changed, so the scan chains, the clock tree, the pad ring and
 the interface were release 1.0's.

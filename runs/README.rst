@@ -62,6 +62,13 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``eco_trial_3``        ECO route      -1.647 tdo -3.446    +0.021    0        0         777,556
 ``release_1_1``        ECO route      -1.647 tdo -3.446    +0.021    0        0         777,556
 ``release_1_1``        sign-off       -1.647 tdo in record  +0.021   n/a      0         779,238
+``release_1_2``        clock tree     -1.698 tdo -1.716    +0.023    n/a      n/a       770,218
+``release_1_2``        global route   -1.731 tdo -2.952    +0.032    0        not run   772,815
+``release_1_2``        detailed route -1.656 tdo -13.933   -0.146    0        0         772,815
+``release_1_2``        routed repair  -1.656 tdo -1.656    +0.027    0        0         775,525
+``release_1_2``        ECO            -1.656 tdo -1.656    +0.060    0        0         775,977
+``release_1_2``        last ECO       -1.653 tdo -1.653    +0.060    0        0         775,977
+``release_1_2``        sign-off       -1.653 tdo in record  +0.060   n/a      0         777,893
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
@@ -123,4 +130,14 @@ corners loaded. The first trial also changed the path comparator, which missed s
 which sign-off's ``electrical`` group found (its other groups, DRC and LVS aside, passed but
 the TDO rows), and the third puts those loads behind buffers. The ECO adds 304 cells, removes
 461 and moves none.
+
+The ``release_1_2`` rows are the release run of release 1.2 (``runs/release_1_2.rst``): the
+whole flow from synthesis on the RTL with release 1.1's blanker rule and the A/53 trellis code
+and PN511, in a clone begun empty. On the extracted detailed route the ``clk`` group missed
+setup by 1.179 ns, with 164 pins over their slew limit and 40 over their capacitance limit,
+most of them SRAM address and BIST pins and survivor-memory nets. The path itself was not
+reported. The routed repair (139 cells added or swapped, then setup and hold repair) brought
+``clk`` to +0.075 ns and the ECO stage to +0.168 ns. In
+sign-off ``clk`` meets setup by 0.174 ns at the slow corner, and hold is the fast corner's
+worst over all modes.
 
