@@ -207,6 +207,24 @@ In the release clone after ``make signoff``, ``make handoff`` wrote the views in
 and fast Liberty views, each written in an OpenROAD session of its own, carry their own corner's
 delays (the first ``cell_rise`` entry of ``tx_data[0]``: 7.67, 4.92 and 3.48 ns).
 
+Antennas, stricter deck
+-----------------------
+
+The stricter copy of the kit's antenna deck, which counts no diode joined only through a
+higher metal (as the sign-off tool's help on closing gives it), ran once on this run's final
+GDS in the release clone, in 27 minutes (the deck set 15 threads for its tiling mode):
+
+.. code-block:: text
+
+   klayout -b -r strict.drc -rd input=build/granville/final.gds -rd topcell=granville -rd report=antenna.lyrdb
+
+It reported 36 markers (Ant.b, cumulative ratio, on Metal3 to TopMetal2) on 8 gate shapes, 4
+gates, all inside SRAMs at their inputs, with ratios from 200.7 to 216.9 and none above 220:
+216.9 in ``u_survivor_mem/g_macro[6]``, 209.5 in ``u_context_mem.g_macro[1]``, 204.5 in
+``u_survivor_mem/g_macro[1]`` and 200.7 in ``u_survivor_mem/g_macro[6]`` again. The instances
+were found by the markers' positions on the final database. No net needs a repair under the
+bar of 220.
+
 Failed or not run
 -----------------
 
@@ -217,8 +235,8 @@ Failed or not run
   agree at NTSC interference 60, and peaks are blanked from about 30.
 * Mutants: 27 of 30 and 17 of 20. The six survivors are those of the earlier releases; no
   better test was written for them in this change.
-* ``signoff run --release``, the kit's extra DRC rules, the stricter antenna deck,
-  electromigration and dynamic IR were not run on this GDS.
+* ``signoff run --release``, the kit's extra DRC rules, electromigration and dynamic IR were
+  not run on this GDS.
 * ``scripts/output_slack.py`` reads sign-off's per-endpoint timing rows (``sta.tsv``), a
   format that sign-off does not document; a change of it makes the check fail, not pass.
 * ``scripts/capacitance_pins.py`` reads the count and the first pin from each capacitance

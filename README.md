@@ -55,7 +55,7 @@ final netlist. `signoff run --release` was not run on this GDS; it fails while a
 | hold buffers | under 8% of cell area | 0.33% (159 delay cells) |
 | static IR drop | 1.6% per rail at the workload's power | VDD 0.59% (7.06 mV), VSS 0.52% (6.25 mV) at 137.5 mW |
 | DRC, LVS | the kit's decks, no waiver | DRC 3 of 3, LVS 27 of 27; extra rules left out above 10,000 cells |
-| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck was not run on this GDS |
+| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck's highest ratio is 216.9, at an SRAM input (4 gates above 200, none above 220) |
 | testbench | self-checking, against the model, twelve runs | 17 bench items in twelve runs; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% |
 
 Open points beside the TDO pin, all in the specification's Known limitations: below
