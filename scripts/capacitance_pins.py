@@ -53,8 +53,9 @@ def judge(item):
     return over, worst
 
 
-# tests/cases/capacitance_miss/report.json holds an electrical check cut down to three items,
-# one of them with a core pin over beside the jtag_tdo pad, and the check fails on it.
+# tests/cases/capacitance_miss/report.json holds an electrical check cut down to four capacitance
+# items, two of them with a core pin over (beside the jtag_tdo pad, and alone), and the check
+# fails on it.
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: capacitance_pins.py SIGNOFF_OUT_FOLDER")

@@ -38,7 +38,7 @@ finds the other 15 outputs met, and `scripts/capacitance_pins.py` finds no pin b
 pad's over its capacitance limit in any of the 12 items. The project's own checks pass on the
 final netlist. `signoff run --release` was not run on this GDS; it fails while a row is open.
 
-| target | specification | release 1.2 (`release_1_2`) |
+| target | specification | release 1.2 (run `release_1_2`: layout at 3ba9c1b, sign-off at 94aa7f7, antenna deck on its GDS) |
 |---|---|---|
 | standard signal | ATSC A/53 Part 2 | clean A/53 signal decoded without error on the direct and comb paths, and the comb chosen where NTSC carriers are cancelled (bench `clean_direct`, `clean_comb`, `tones`) |
 | burst blanking | every symbol of a full-scale burst of 128 symbols | 128 of 128 (bench `burst`, BLANKED +129 with the probe); up to 3,424 by the specification's rule |
