@@ -61,7 +61,7 @@ final netlist. `signoff run --release` was not run on this GDS; it fails while a
 Open points beside the TDO pin, all in the specification's Known limitations: below
 `BLANK_FACTOR` 12 a level step may be followed only at the next field sync, and a burst over a
 field sync's whole PN511 window puts that channel on the direct path for a field. Two model
-tests that check claims of an earlier change review fail and stay listed
+tests that check claims of an earlier change review fail and stay listed in `signoff/pending`
 (`runs/release_1_2.rst`).
 
 The same six mutants survive as in the earlier releases, three of all modules and three of the
