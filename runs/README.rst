@@ -69,6 +69,8 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``release_1_2``        ECO            -1.656 tdo -1.656    +0.060    0        0         775,977
 ``release_1_2``        last ECO       -1.653 tdo -1.653    +0.060    0        0         775,977
 ``release_1_2``        sign-off       -1.653 tdo in record  +0.060   n/a      0         777,893
+``release_1_3``        last ECO       -1.628 tdo -1.628    +0.060    0        0         775,977
+``release_1_3``        sign-off       -1.628 tdo in record  +0.060   n/a      0         777,899
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
@@ -140,4 +142,10 @@ reported. The routed repair (139 cells added or swapped, then setup and hold rep
 ``clk`` to +0.075 ns and the ECO stage to +0.168 ns. In
 sign-off ``clk`` meets setup by 0.174 ns at the slow corner, and hold is the fast corner's
 worst over all modes.
+
+The ``release_1_3`` rows are the release run of release 1.3 (``runs/release_1_3.rst``): release
+1.2's flow to the ECO stage, which gave release 1.2's ECO database byte for byte, then a last
+ECO stage that places the TDO registers, their clock inverters and output buffers at the TCK
+pad's output pin. Its rows before the last ECO are release 1.2's. ``jtag_tdo`` moved from
+-1.653 to -1.628 ns; every other worst setup and hold is release 1.2's.
 

@@ -89,11 +89,16 @@ branch with a buffer, 30 mA pad                      -1.824     ``signoff_freeze
 straight from the TCK pad, 16 mA pad                 -1.817     ``release_1_0``, pad swapped
 straight from the TCK pad, 30 mA pad (kept)          -1.647     ``release_1_0``, sign-off
 the same, rebuilt from a clean checkout              -1.647     ``release_1_0b``, sign-off
+the same, new layout of release 1.2                  -1.6535    ``release_1_2``, sign-off
+registers, inverters and buffers at the TCK pad      -1.6281    ``release_1_3``, sign-off
 ==================================================== ========== ==================================
 
-Of the 4.78 ns that remain after uncertainty, the TCK pad and the clock inverter take 1.44 ns,
-the TDO register and the buffer that the routed repair put after it 0.51 ns, and the pad into
+Release 1.3's last ECO stage puts the two registers, their clock inverters and the buffers
+after them at the TCK pad's output pin, so that the TCK pad's output net is only the rise to the
+core (28.0 fF against 37.4 fF) and the buffer drives the wire to the TDO pad
+(``runs/release_1_3.rst``). Of the 4.78 ns that remain after uncertainty, the TCK pad and the
+clock inverter then take 1.42 ns, the TDO register and its buffer 0.51 ns, and the pad into
 10.34 pF 4.48 ns. The pad alone leaves 0.30 ns for the TCK receiver and the register, against
-the 1.44 ns that the TCK pad's falling edge needs with the board's 1 ns input transition. No
+the 1.32 ns that the TCK pad's falling edge needs with the board's 1 ns input transition. No
 layout meets the budget with the kit's pads, so the two rows stay in ``signoff/pending`` with
-this figure, and the chip is not signed off for that reason.
+release 1.3's figure, and the chip is not signed off for that reason.

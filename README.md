@@ -8,37 +8,41 @@ forwarded-clock byte bus, is controlled over SPI, and has full scan, memory BIST
 IEEE 1149.1 TAP. It is one flat sign-off level, `granville`, with its 80-position pad ring,
 eleven 256x32 two-port SRAMs and a north-east keep-out for the process monitor.
 
-![release 1.2](doc/granville_routed.png)
+![release 1.3](doc/granville_routed.png)
 
-Release 1.2's routed chip (2700 um die), drawn by `flow/scripts/layout_image.py` from the final
-database of the release run `release_1_2`: SRAMs in yellow, the process monitor's keep-out in
+Release 1.3's routed chip (2700 um die), drawn by `flow/scripts/layout_image.py` from the final
+database of the release run `release_1_3`: SRAMs in yellow, the process monitor's keep-out in
 pink, signal pads in green (inputs) and blue (outputs), supply pads in red.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 decodes ATSC A/53 Part 2 signals. Its trellis decoder follows the standard's 4-state
+Release 1.3 decodes ATSC A/53 Part 2 signals. Its trellis decoder follows the standard's 4-state
 code, and its path comparator the standard's PN511 (Granville-VSB specification, Encoder and
 precoder, Path comparator). It keeps release 1.1's impulse-blanker rule, which holds a burst
 blanked for up to 3,424 symbols at the reset settings (Impulse blanker). Ports, pins, pad ring,
 registers, clocks, constraints and floorplan are those of the earlier releases.
 
-It is a new run of the whole flow on the current RTL. The release run `release_1_2`
-(`runs/release_1_2.rst`) is one clone of the project, begun empty at commit 3ba9c1b with
-`make gds`, then at commit 94aa7f7 `make signoff SIGNOFF_FLAGS=--record` and `make handoff`.
-The commits between change no input of the flow.
+Its RTL, logic and scan chains are release 1.2's, and so is its layout up to the last ECO
+stage. That stage places the TDO and TDO enable registers, their clock inverters and their
+output buffers at the TCK pad's output pin, so that the TCK pad drives a short net, and adds
+one antenna diode. The release run `release_1_3` (`runs/release_1_3.rst`) is one clone of the
+project, begun empty at commit 37b4f58 with `make eco`, then at commit c99ea43 `make gds`,
+`make signoff SIGNOFF_FLAGS=--record` and `make handoff`. The stages before the last ECO gave
+release 1.2's database byte for byte.
 
 **The chip is not signed off.** Sign-off gives SIGNOFF OPEN: 26 groups pass, DRC (3 of 3) and LVS
 (27 of 27) among them, and `slack` and `electrical` stay open on the TDO pin alone, as in the
-earlier releases (`jtag_tdo` 1.653 ns late at the slow corner, and 10.35 pF on its pad where
+earlier releases (`jtag_tdo` 1.628 ns late at the slow corner, and 10.35 pF on its pad where
 the pad's tables end at 10 pF; `runs/tdo_attempts.rst`). Setup and hold are met in all four
 modes at every corner except `jtag_tdo`. A slack item of sign-off cannot name one endpoint, nor
 a capacitance item one pin, so the pending rows cover whole items and start with `tool:`; two
 of the project's checks in `make signoff` stand in for the rest. `scripts/output_slack.py`
-finds the other 15 outputs met, and `scripts/capacitance_pins.py` finds no pin but the TDO
-pad's over its capacitance limit in any of the 12 items. The project's own checks pass on the
+finds the other 15 outputs met and `jtag_tdo` no worse than the figure its rows list, and
+`scripts/capacitance_pins.py` finds no pin but the TDO pad's over its capacitance limit in any
+of the 12 items. The project's own checks pass on the
 final netlist. `signoff run --release` was not run on this GDS; it fails while a row is open.
 
-| target | specification | release 1.2 (run `release_1_2`: layout at 3ba9c1b, sign-off at 94aa7f7, antenna deck on its GDS) |
+| target | specification | release 1.3 (run `release_1_3`: layout and sign-off at c99ea43, antenna deck on its GDS) |
 |---|---|---|
 | standard signal | ATSC A/53 Part 2 | clean A/53 signal decoded without error on the direct and comb paths, and the comb chosen where NTSC carriers are cancelled (bench `clean_direct`, `clean_comb`, `tones`) |
 | burst blanking | every symbol of a full-scale burst of 128 symbols | 128 of 128 (bench `burst`, BLANKED +129 with the probe); up to 3,424 by the specification's rule |
@@ -47,9 +51,9 @@ final netlist. `signoff run --release` was not run on this GDS; it fails while a
 | throughput | at least 86.0 Msym/s | 86.10 Msym/s |
 | core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.174 ns setup at slow (func, bist); +1.365 at fast |
 | modes | func, shift, capture, bist closed | all four met at every corner but `jtag_tdo`; hold +0.060 ns at fast, +0.070 at slow |
-| JTAG TDO | 40% of TCK | -1.653 ns at slow (listed miss); met at typical (+0.487) and fast (+1.561) |
+| JTAG TDO | 40% of TCK | -1.628 ns at slow (listed miss); met at typical (+0.491) and fast (+1.563) |
 | MBIST | March C-, under 20,000 cycles | 5,272 cycles on the final netlist |
-| logic cells | about 31,000 | 29,871, 777,893 um2 of standard cells |
+| logic cells | about 31,000 | 29,871, 777,899 um2 of standard cells |
 | utilization | 52% | 52.0% (775,977 um2 of cells, 1,058,933 um2 of SRAMs), die 2700 x 2700 um |
 | scan chains | eight, lengths within 2% | eight of 776 to 777 flops, five lockups; shift passes on the final netlist |
 | hold buffers | under 8% of cell area | 0.33% (159 delay cells) |
@@ -62,7 +66,7 @@ Open points beside the TDO pin, all in the specification's Known limitations: be
 `BLANK_FACTOR` 12 a level step may be followed only at the next field sync, and a burst over a
 field sync's whole PN511 window puts that channel on the direct path for a field. Two model
 tests that check claims of an earlier change review fail and stay listed in `signoff/pending`
-(`runs/release_1_2.rst`).
+(`runs/release_1_2.rst`, Failed or not run).
 
 The same six mutants survive as in the earlier releases, three of all modules and three of the
 control logic. Each changes a register that is reloaded, or a path that is used, only where no
@@ -76,7 +80,8 @@ The design is one flat sign-off level, so no separate flat-timing script is need
 ## Earlier releases
 
 Releases 1.0 and 1.1 decode a trellis code and a PN511 that differ from A/53's, so a standard
-signal does not decode on them. Neither is signed off, for the same TDO rows.
+signal does not decode on them. None of the earlier releases is signed off, for the same TDO
+rows.
 
 - Release 1.0 is the database of the run `release_1_0b` (`runs/release_1_0b.rst`), built by
   `make signoff` from commit 69066ec (RTL frozen at afc3b22).
@@ -84,6 +89,9 @@ signal does not decode on them. Neither is signed off, for the same TDO rows.
   `release_1_1` (`runs/release_1_1.rst`). Its patches, scripts and make rules stay in `eco/`,
   outside the build and CI (`eco/README.rst`). They run at commit 8036189, where `make eco-gds`
   builds it and `make signoff` signs off both releases.
+- Release 1.2 is the database of the run `release_1_2` (`runs/release_1_2.rst`), the whole flow
+  from commit 3ba9c1b, with `jtag_tdo` at -1.6535 ns. Release 1.3 keeps its layout but for the
+  TDO registers.
 
 ## Tools
 
@@ -109,7 +117,7 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `
 | `make bench` | lock, design and bench checks |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in `build/flow` |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, routing layers |
-| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the back-end stages; the ECO repairs the routed database again, judging each round on a new extraction |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the back-end stages; the ECO repairs the routed database again, judging each round on a new extraction, and the last ECO (in `make gds`) moves the EXTEST register's clock to the update branch and the TDO registers to the TCK pad |
 | `make eco-timing` | the ECO database timed one mode and corner at a time, for the table of the flow against sign-off |
 | `make xcheck`, `make xcheck-netlist` | the four-state X check of the outputs after reset, on the RTL or on a netlist (`NETLIST=`, by default the flow's final netlist) |
 | `make scan-shift`, `make bist-netlist`, `make check-layout` | the project's own checks on a database or netlist (`ODB=`, `NETLIST=`) |
