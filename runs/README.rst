@@ -69,6 +69,9 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``release_1_2``        ECO            -1.656 tdo -1.656    +0.060    0        0         775,977
 ``release_1_2``        last ECO       -1.653 tdo -1.653    +0.060    0        0         775,977
 ``release_1_2``        sign-off       -1.653 tdo in record  +0.060   n/a      0         777,893
+``tdo_trial_1``        last ECO       -1.654 tdo -1.654    +0.060    0        0         775,977
+``tdo_trial_2``        last ECO       -1.646 tdo -1.646    +0.060    0        0         775,977
+``tdo_trial_3``        last ECO       -1.628 tdo -1.628    +0.060    0        0         775,977
 ``release_1_3``        last ECO       -1.628 tdo -1.628    +0.060    0        0         775,977
 ``release_1_3``        sign-off       -1.628 tdo in record  +0.060   n/a      0         777,899
 ====================== ============== ========== ========= ========= ======== ========= ============================
@@ -142,6 +145,12 @@ reported. The routed repair (139 cells added or swapped, then setup and hold rep
 ``clk`` to +0.075 ns and the ECO stage to +0.168 ns. In
 sign-off ``clk`` meets setup by 0.174 ns at the slow corner, and hold is the fast corner's
 worst over all modes.
+
+The ``tdo_trial`` rows are a draft of the last ECO stage tried on copies of release 1.2's ECO
+database (``runs/release_1_3.rst``, The mend), with the TDO registers, their clock inverters and
+output buffers rerouted where they stood (1), moved halfway between the TDO and TCK pads (2) and
+moved to the TCK pad's output pin (3). The third is the placement that the committed stage
+makes, and the release run gave its figures exactly.
 
 The ``release_1_3`` rows are the release run of release 1.3 (``runs/release_1_3.rst``): release
 1.2's flow to the ECO stage, which gave release 1.2's ECO database byte for byte, then a last

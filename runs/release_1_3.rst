@@ -89,10 +89,10 @@ The router's first pass left one antenna violation, on the two registers' scan e
 which now runs further; the stage's repair put one ``sg13g2_antennanp`` on it, and the route
 ended with no violation.
 
-Three placements were tried first on copies of release 1.2's ECO database, with the flow's own
-extraction and one corner loaded (two threads): the cells rerouted where they stood gave
--1.6539 ns, the cells halfway between the pads -1.6459 ns, and the cells at the TCK pad
--1.6281 ns. The last is the stage above, which gave the same figure at six threads and, in
+Three placements were tried first on copies of release 1.2's ECO database (runs
+``tdo_trial_1`` to ``tdo_trial_3``, two threads), timed with the flow's own extraction and one
+corner loaded: the cells rerouted where they stood gave -1.6539 ns, the cells halfway between
+the pads -1.6459 ns, and the cells at the TCK pad -1.6281 ns. The last is the stage above, which gave the same figure at six threads and, in
 this run, at eight.
 
 Sign-off

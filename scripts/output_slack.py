@@ -66,8 +66,8 @@ def listed_slack(pending, config, mode, corner):
 
 
 # tests/cases/output_slack_miss holds sign-off's rows cut down to four outputs, with tx_data[3]
-# missing by 0.12 ns in func, and tests/cases/output_slack_tdo all 16 outputs with jtag_tdo
-# 6.5 ps beyond its listed figure. The check fails on both.
+# missing by 0.12 ns in func, and tests/cases/output_slack_tdo all 16 outputs with jtag_tdo at
+# -1.6535 ns, worse than its listed figure. The check fails on both.
 def main():
     parser = argparse.ArgumentParser(description="output setup slack beside the pending jtag_tdo rows")
     parser.add_argument("folder", type=Path, help="sign-off output folder")
