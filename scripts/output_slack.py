@@ -9,7 +9,7 @@ SESSIONS = [("func", "slow_1p08V_125C"), ("bist", "slow_1p08V_125C")]
 # A slack item cannot name one endpoint, so those pending rows cover every output. Only this
 # pin's miss stands on the list, at the figure that each row states for it.
 PENDING_PORT = "jtag_tdo"
-LISTED_MISS = re.compile(r"\bjtag_tdo misses [^.;]*? by (\d+)\.(\d+) ns")
+LISTED_MISS = re.compile(rf"\b{re.escape(PENDING_PORT)} misses [^.;]*? by (\d+)\.(\d+) ns")
 # roles with items of their own
 OTHER_ROLES = {"recovery", "removal", "clock gating setup", "clock gating hold"}
 PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"

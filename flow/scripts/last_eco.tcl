@@ -3,6 +3,16 @@ set script_dir [file dirname [info script]]
 source $script_dir/timed_stage.tcl
 source $script_dir/detailed_route.tcl
 
+# the cell that drives a net
+proc output_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 810 "[$net getName] has no driver"
+}
+
 # falling-edge boundary registers on the update branch
 # Sign-off of the run release_1_0 found the EXTEST select register, a falling-edge register
 # of jtag_tck whose muxes reach the output pads, left on the 16-level register tree: 1.24 ns
@@ -23,22 +33,12 @@ foreach inst [$block getInsts] {
   if { ![string match {*u_jtag_tap/extest$_DFF*_N*} [$inst getName]] } {
     continue
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  set sink ""
-  foreach iterm [$clock_net getITerms] {
-    if { [$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] } {
-      set sink [[$iterm getInst] findITerm A]
-    }
-  }
-  if { $sink eq "" } {
+  set inverter [output_driver [[$inst findITerm CLK] getNet]]
+  if { ![string match sg13g2_inv_* [[$inverter getMaster] getName]] } {
     utl::error FLW 802 "[$inst getName] has no clock inverter of its own"
   }
-  set driver ""
-  foreach iterm [[$sink getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [[$iterm getInst] getName]
-    }
-  }
+  set sink [$inverter findITerm A]
+  set driver [[output_driver [$sink getNet]] getName]
   if { [regexp {^update_clock_(leaf_\d+|root)$} $driver] } {
     continue
   }
@@ -74,14 +74,6 @@ global_route -start_incremental
 # tree's driver needs anyway, and the long wire to the TDO pad is driven by the buffer. The
 # rest of the routed database stays as it was: only these cells move, with every other cell
 # locked while they are legalized.
-proc output_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  utl::error FLW 810 "[$net getName] has no driver"
-}
 set tck_pin [[$block findInst u_pad_jtag_tck] findITerm p2c]
 set tck_net [$tck_pin getNet]
 set tdo_pad [$block findInst u_pad_jtag_tdo]
