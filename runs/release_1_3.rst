@@ -15,7 +15,9 @@ The run of record is one clone of the project, eight threads throughout:
    fill (109 s).
 #. ``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` in the same clone.
 
-No step was made by hand.
+No step was made by hand. Commit e29b6aa later reworked ``last_eco.tcl`` without changing what
+it does; the stage and the finish stage, run again from the same ECO database at eight threads,
+gave the same final DEF and netlist byte for byte, and the same SPEF but for its date line.
 
 The slip
 --------

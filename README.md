@@ -42,7 +42,7 @@ finds the other 15 outputs met and `jtag_tdo` no worse than the figure its rows 
 of the 12 items. The project's own checks pass on the
 final netlist. `signoff run --release` was not run on this GDS; it fails while a row is open.
 
-| target | specification | release 1.3 (run `release_1_3`: layout and sign-off at c99ea43, antenna deck on its GDS) |
+| target | specification | release 1.3 (run `release_1_3`: layout and sign-off at c99ea43, the same layout at e29b6aa, antenna deck on its GDS) |
 |---|---|---|
 | standard signal | ATSC A/53 Part 2 | clean A/53 signal decoded without error on the direct and comb paths, and the comb chosen where NTSC carriers are cancelled (bench `clean_direct`, `clean_comb`, `tones`) |
 | burst blanking | every symbol of a full-scale burst of 128 symbols | 128 of 128 (bench `burst`, BLANKED +129 with the probe); up to 3,424 by the specification's rule |
