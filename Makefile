@@ -36,6 +36,7 @@ check-floorplan: place
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(PYTHON) tb/xcheck/run_xcheck.py
+	$(MAKE) --no-print-directory tm2-cases
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 	$(PYTHON) flow/scripts/check_floorplan.py --placed $(PLACED_ODB)
@@ -51,6 +52,7 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-shift ODB=build/granville/final.odb || status=1; \
 	$(MAKE) --no-print-directory bist-netlist ODB=build/granville/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-layout ODB=build/granville/final.odb || status=1; \
+	$(MAKE) --no-print-directory tm2-space GDS=build/granville/final.gds || status=1; \
 	$(PYTHON) tb/xcheck/run_xcheck.py || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist NETLIST=build/granville/final.v || status=1; \
 	{ $(MAKE) --no-print-directory -j 4 eco-timing && \

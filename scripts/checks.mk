@@ -24,3 +24,21 @@ check-layout:
 
 pinout:
 	$(PYTHON) scripts/pinout.py $(ODB) --output doc/pinout.rst
+
+# The kit's recommended TopMetal2 rule TM2.bR, which sign-off's drc does not report, on the
+# final GDS (GDS=), and the check's own cases: it must fail on the 4.0 um ring and pass on the
+# 5.0 um one and on the 4.0 um pair of lines no wider than 5.0 um.
+GDS ?= build/granville/final.gds
+TM2_CASES = $(CHECKS_BUILD)/tm2_cases
+.PHONY: tm2-space tm2-cases
+tm2-space:
+	$(PYTHON) scripts/tm2_wide_space.py $(GDS)
+
+tm2-cases:
+	@mkdir -p $(TM2_CASES)
+	$(PYTHON) tests/cases/tm2_ring.py $(TM2_CASES)/ring_4um.gds --spacing 4.0
+	$(PYTHON) tests/cases/tm2_ring.py $(TM2_CASES)/ring_5um.gds --spacing 5.0
+	$(PYTHON) tests/cases/tm2_ring.py $(TM2_CASES)/narrow_4um.gds --spacing 4.0 --width 5.0
+	! $(PYTHON) scripts/tm2_wide_space.py $(TM2_CASES)/ring_4um.gds
+	$(PYTHON) scripts/tm2_wide_space.py $(TM2_CASES)/ring_5um.gds
+	$(PYTHON) scripts/tm2_wide_space.py $(TM2_CASES)/narrow_4um.gds

@@ -106,7 +106,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/granville.toml --only lock,design,bench,coverage,mutants`, the
-four-state X check, the flow through detailed placement (which fails on an unconstrained
+four-state X check, the TopMetal2 wide-space check on its own cases (`make tm2-cases`), the flow through detailed placement (which fails on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the project's floorplan and scan check.
 
@@ -121,7 +121,8 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `
 | `make eco-timing` | the ECO database timed one mode and corner at a time, for the table of the flow against sign-off |
 | `make xcheck`, `make xcheck-netlist` | the four-state X check of the outputs after reset, on the RTL or on a netlist (`NETLIST=`, by default the flow's final netlist) |
 | `make scan-shift`, `make bist-netlist`, `make check-layout` | the project's own checks on a database or netlist (`ODB=`, `NETLIST=`) |
-| `make signoff` | the sign-off run on the final GDS, the output-slack and capacitance-pin checks on its report and the project's own checks on the final netlist; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make tm2-space`, `make tm2-cases` | the kit's recommended TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5.0 um over a run of more than 50 um), which sign-off's drc does not report, on a GDS (`GDS=`, by default the final one) or on the check's own cases |
+| `make signoff` | the sign-off run on the final GDS, the output-slack and capacitance-pin checks on its report and the project's own checks on the final netlist and GDS; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff`, after `make signoff` |
 | `make pinout` | `doc/pinout.rst` from the final database, checked against the interface table |
 
