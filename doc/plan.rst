@@ -716,6 +716,8 @@ Power grid
 ----------
 
 A core ring on TopMetal1 and TopMetal2 in the 40 um gap is joined to every VDD and VSS pad.
+Its VDD and VSS rings are 10 um wide and 5.0 um apart, as the kit's recommended TM2.bR asks
+beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um.
 TopMetal2 straps run horizontally and TopMetal1 straps vertically over the whole core, the
 keep-out included. Metal5 straps run over the standard-cell regions and across every SRAM,
 where they join its Metal4 supply stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``). Standard-cell

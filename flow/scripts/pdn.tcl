@@ -14,8 +14,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring sits in the 40 um gap between core and pads and is joined to every VDD and VSS
 # pad. TopMetal1 and TopMetal2 straps cross the whole core, the keep-out included, and the
 # rails reach TopMetal1 through stacked vias.
+# The VDD and VSS rings are 10 um wide and run side by side along each whole side of the core,
+# so they stand ring_spacing_um apart: the kit's TM2.bR asks 5.0 um between TopMetal2 lines
+# where one is wider than 5.0 um over a parallel run of more than 50 um. The TopMetal1 sides
+# keep the same spacing, so that the ring's corners meet square.
+set ring_spacing_um 5.0
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings $ring_spacing_um \
   -core_offsets 4.0 -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 15.0 -extend_to_core_ring
@@ -261,7 +266,7 @@ foreach inst [$block getInsts] {
 # overlaps a copy is cut back to RING_SPACING short of it, so that it ends on its own ring.
 # The straps are also the die's supply pins, so the strap's pin shape is cut back alike; a
 # pin holds several shapes, the supply pads' among them, and every other shape is kept.
-set ring_spacing [expr { round(4.0 * $dbu) }]
+set ring_spacing [expr { round($ring_spacing_um * $dbu) }]
 proc cut_back { layer x1 y1 x2 y2 } {
   global pad_copies core_box ring_spacing
   foreach copy $pad_copies {
