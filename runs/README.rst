@@ -74,6 +74,13 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``tdo_trial_3``        last ECO       -1.628 tdo -1.628    +0.060    0        0         775,977
 ``release_1_3``        last ECO       -1.628 tdo -1.628    +0.060    0        0         775,977
 ``release_1_3``        sign-off       -1.628 tdo in record  +0.060   n/a      0         777,899
+``release_1_4``        clock tree     -1.698 tdo -1.716    +0.023    n/a      n/a       770,218
+``release_1_4``        global route   -1.731 tdo -2.951    +0.032    0        not run   772,815
+``release_1_4``        detailed route -1.656 tdo -21.181   -0.175    0        0         772,815
+``release_1_4``        routed repair  -1.656 tdo -1.656    +0.007    0        0         775,438
+``release_1_4``        ECO            -1.656 tdo -1.656    +0.058    0        0         775,981
+``release_1_4``        last ECO       -1.628 tdo -1.628    +0.058    0        0         775,981
+``release_1_4``        sign-off       -1.628 tdo in record  +0.058   n/a      0         778,098
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
@@ -158,3 +165,9 @@ ECO stage that places the TDO registers, their clock inverters and output buffer
 pad's output pin. Its rows before the last ECO are release 1.2's. ``jtag_tdo`` moved from
 -1.653 to -1.628 ns; every other worst setup and hold is release 1.2's.
 
+The ``release_1_4`` rows are the release run of release 1.4 (``runs/release_1_4.rst``): the
+whole flow with the VDD and VSS core rings 5.0 um apart instead of 4.0. Its clock tree and
+global route figures are release 1.2's to the digit shown but for global route TNS (-2.951
+against -2.952); from detailed route on they differ, and in sign-off ``clk`` meets setup by
+0.107 ns at the slow corner, against 0.174 ns in releases 1.2 and 1.3. The TM2.bR check gives
+no marker on its GDS (two on release 1.3's).

@@ -8,29 +8,29 @@ forwarded-clock byte bus, is controlled over SPI, and has full scan, memory BIST
 IEEE 1149.1 TAP. It is one flat sign-off level, `granville`, with its 80-position pad ring,
 eleven 256x32 two-port SRAMs and a north-east keep-out for the process monitor.
 
-![release 1.3](doc/granville_routed.png)
+![release 1.4](doc/granville_routed.png)
 
-Release 1.3's routed chip (2700 um die), drawn by `flow/scripts/layout_image.py` from the final
-database of the release run `release_1_3`: SRAMs in yellow, the process monitor's keep-out in
+Release 1.4's routed chip (2700 um die), drawn by `flow/scripts/layout_image.py` from the final
+database of the release run `release_1_4`: SRAMs in yellow, the process monitor's keep-out in
 pink, signal pads in green (inputs) and blue (outputs), supply pads in red.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 decodes ATSC A/53 Part 2 signals. Its trellis decoder follows the standard's 4-state
+Release 1.4 decodes ATSC A/53 Part 2 signals. Its trellis decoder follows the standard's 4-state
 code, and its path comparator the standard's PN511 (Granville-VSB specification, Encoder and
 precoder, Path comparator). It keeps release 1.1's impulse-blanker rule, which holds a burst
 blanked for up to 3,424 symbols at the reset settings (Impulse blanker). Ports, pins, pad ring,
 registers, clocks, constraints and floorplan are those of the earlier releases.
 
-Its RTL, logic and scan chains are release 1.2's, and so is its layout up to the last ECO
-stage. That stage places the TDO and TDO enable registers, their clock inverters and their
-output buffers at the TCK pad's output pin, so that the TCK pad drives a short net, and adds
-one antenna diode. The release run `release_1_3` (`runs/release_1_3.rst`) is one clone of the
-project, begun empty at commit 37b4f58 with `make eco`, then at commit c99ea43 `make gds`,
-`make signoff SIGNOFF_FLAGS=--record` and `make handoff`. The stages before the last ECO gave
-release 1.2's database byte for byte.
+Its RTL, logic, scan chains and flow scripts are release 1.3's but for the power grid: the VDD
+and VSS core rings, 10 um wide each, stand 5.0 um apart, as the kit's recommended rule TM2.bR
+asks beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um. Sign-off's drc
+does not report that rule, so `scripts/tm2_wide_space.py` checks it in `make signoff`; it finds
+no marker on release 1.4's GDS, where release 1.3 had two. Every stage after the power grid ran
+again, so the layout is a new one. The release run `release_1_4` (`runs/release_1_4.rst`) built
+it with `make gds`, `make signoff SIGNOFF_FLAGS=--record` and `make handoff` at commit 85c202d.
 
-**The chip is not signed off.** Sign-off gives SIGNOFF OPEN: 26 groups pass, DRC (3 of 3) and LVS
+**The chip is not signed off.** Sign-off gives SIGNOFF OPEN: 27 groups pass, DRC (3 of 3) and LVS
 (27 of 27) among them, and `slack` and `electrical` stay open on the TDO pin alone, as in the
 earlier releases (`jtag_tdo` 1.628 ns late at the slow corner, and 10.35 pF on its pad where
 the pad's tables end at 10 pF; `runs/tdo_attempts.rst`). Setup and hold are met in all four
@@ -42,24 +42,29 @@ finds the other 15 outputs met and `jtag_tdo` no worse than the figure its rows 
 of the 12 items. The project's own checks pass on the
 final netlist. `signoff run --release` was not run on this GDS; it fails while a row is open.
 
-| target | specification | release 1.3 (run `release_1_3`: layout and sign-off at c99ea43, the same layout at e29b6aa, antenna deck on its GDS) |
+Some figures of the new layout are worse than release 1.3's, none past its limit: register
+setup at slow +0.107 ns against +0.174, hold at fast +0.058 ns against +0.060, `jtag_tck` port
+skew at slow 0.756 ns against 0.724, and 199 um2 more cell area (`runs/release_1_4.rst`,
+Against release 1.3).
+
+| target | specification | release 1.4 (run `release_1_4`: layout and sign-off at 85c202d) |
 |---|---|---|
 | standard signal | ATSC A/53 Part 2 | clean A/53 signal decoded without error on the direct and comb paths, and the comb chosen where NTSC carriers are cancelled (bench `clean_direct`, `clean_comb`, `tones`) |
 | burst blanking | every symbol of a full-scale burst of 128 symbols | 128 of 128 (bench `burst`, BLANKED +129 with the probe); up to 3,424 by the specification's rule |
 | threshold after a burst | at most 25% above its level before | +6.25% (204 against 192) after 128 symbols; within 25% up to 512 symbols |
 | level step by four | followed without reset, within a stated number of symbols | threshold above 448 after 43 symbols on the bench; at most 987 over 1,000 model steps, against 1,100 |
 | throughput | at least 86.0 Msym/s | 86.10 Msym/s |
-| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.174 ns setup at slow (func, bist); +1.365 at fast |
-| modes | func, shift, capture, bist closed | all four met at every corner but `jtag_tdo`; hold +0.060 ns at fast, +0.070 at slow |
+| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.107 ns setup at slow (func, bist); +1.362 at fast |
+| modes | func, shift, capture, bist closed | all four met at every corner but `jtag_tdo`; hold +0.058 ns at fast, +0.062 at slow |
 | JTAG TDO | 40% of TCK | -1.628 ns at slow (listed miss); met at typical (+0.491) and fast (+1.563) |
 | MBIST | March C-, under 20,000 cycles | 5,272 cycles on the final netlist |
-| logic cells | about 31,000 | 29,871, 777,899 um2 of standard cells |
-| utilization | 52% | 52.0% (775,977 um2 of cells, 1,058,933 um2 of SRAMs), die 2700 x 2700 um |
+| logic cells | about 31,000 | 29,871, 778,098 um2 of standard cells |
+| utilization | 52% | 52.0% (775,981 um2 of cells, 1,058,933 um2 of SRAMs), die 2700 x 2700 um |
 | scan chains | eight, lengths within 2% | eight of 776 to 777 flops, five lockups; shift passes on the final netlist |
-| hold buffers | under 8% of cell area | 0.33% (159 delay cells) |
-| static IR drop | 1.6% per rail at the workload's power | VDD 0.59% (7.06 mV), VSS 0.52% (6.25 mV) at 137.5 mW |
-| DRC, LVS | the kit's decks, no waiver | DRC 3 of 3, LVS 27 of 27; extra rules left out above 10,000 cells |
-| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck's highest ratio is 216.9, at an SRAM input (4 gates above 200, none above 220) |
+| hold buffers | under 8% of cell area | 0.34% (162 delay cells) |
+| static IR drop | 1.6% per rail at the workload's power | VDD 0.59% (7.04 mV), VSS 0.52% (6.23 mV) at 137.5 mW |
+| DRC, LVS | the kit's decks, no waiver | DRC 3 of 3, LVS 27 of 27; extra rules left out above 10,000 cells; TM2.bR 0 markers (`scripts/tm2_wide_space.py`) |
+| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck was not run on this GDS (release 1.3's: 216.9 highest, none above 220) |
 | testbench | self-checking, against the model, twelve runs | 17 bench items in twelve runs; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% |
 
 Open points beside the TDO pin, all in the specification's Known limitations: below
@@ -90,8 +95,10 @@ rows.
   outside the build and CI (`eco/README.rst`). They run at commit 8036189, where `make eco-gds`
   builds it and `make signoff` signs off both releases.
 - Release 1.2 is the database of the run `release_1_2` (`runs/release_1_2.rst`), the whole flow
-  from commit 3ba9c1b, with `jtag_tdo` at -1.6535 ns. Release 1.3 keeps its layout but for the
-  TDO registers.
+  from commit 3ba9c1b, with `jtag_tdo` at -1.6535 ns.
+- Release 1.3 is the database of the run `release_1_3` (`runs/release_1_3.rst`): release 1.2's
+  layout with the TDO registers at the TCK pad, `jtag_tdo` at -1.6281 ns. Its core rings stand
+  4.0 um apart and break TM2.bR at (1350.00, 346.88) and (1350.00, 2359.60).
 
 ## Tools
 
