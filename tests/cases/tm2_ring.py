@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
-"""Writes a GDS that holds the south side of the core ring on TopMetal2 alone: the VDD ring,
-332 to 2368 um in x and 10 um wide with its top edge SPACING below the VSS ring, and the VSS
-ring, 346 to 2354 um in x at y 348.88 to 358.88 um, both in a top cell named granville.
+"""Writes a GDS that holds the south side of the core ring on TopMetal2 alone: the VSS ring,
+346 to 2354 um in x from y 348.88 um up, and the VDD ring, 332 to 2368 um in x, SPACING below
+it, both WIDTH wide (10 um unless --width says otherwise), in a top cell named granville.
 
-At --spacing 4.0 (the gap the ring had before the rings stood 5.0 um apart) the kit's TM2.bR
-finds one marker, at (1350.00, 346.88); at 5.0 it finds none, and with --width 5.0 (no line
-wider than 5.0 um) none at 4.0 either. 'make tm2-cases' runs scripts/tm2_wide_space.py on the
-three and fails unless each gives its outcome. The GDS files are written into the build
-folder, not committed.
+At --spacing 4.0 scripts/tm2_wide_space.py finds one TM2.bR marker, at (1350.00, 346.88); at
+5.0 it finds none, and with --width 5.0 (no line wider than 5.0 um) none at 4.0 either.
+'make tm2-cases' runs it on the three and fails unless each gives that result. The GDS files
+are written into the build folder, not committed.
 """
 import argparse
 
