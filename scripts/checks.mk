@@ -26,8 +26,10 @@ pinout:
 	$(PYTHON) scripts/pinout.py $(ODB) --output doc/pinout.rst
 
 # The kit's recommended TopMetal2 rule TM2.bR, which sign-off's drc does not report, on the
-# final GDS (GDS=), and the check's own cases: it must fail on the 4.0 um ring and pass on the
-# 5.0 um one and on the 4.0 um pair of lines no wider than 5.0 um.
+# final GDS (GDS=), and the check's own cases: on the 4.0 um ring it must exit 1 with the one
+# marker the case is built to give (an exit for any other reason, a crash among them, fails
+# the target), and it must pass on the 5.0 um ring and on the 4.0 um pair of lines no wider
+# than 5.0 um.
 GDS ?= build/granville/final.gds
 TM2_CASES = $(CHECKS_BUILD)/tm2_cases
 .PHONY: tm2-space tm2-cases
@@ -39,6 +41,9 @@ tm2-cases:
 	$(PYTHON) tests/cases/tm2_ring.py $(TM2_CASES)/ring_4um.gds --spacing 4.0
 	$(PYTHON) tests/cases/tm2_ring.py $(TM2_CASES)/ring_5um.gds --spacing 5.0
 	$(PYTHON) tests/cases/tm2_ring.py $(TM2_CASES)/narrow_4um.gds --spacing 4.0 --width 5.0
-	! $(PYTHON) scripts/tm2_wide_space.py $(TM2_CASES)/ring_4um.gds
+	$(PYTHON) scripts/tm2_wide_space.py $(TM2_CASES)/ring_4um.gds > $(TM2_CASES)/ring_4um.txt; \
+	  status=$$?; cat $(TM2_CASES)/ring_4um.txt; test $$status -eq 1 && \
+	  grep -qx "TM2.bR: 1 markers .*" $(TM2_CASES)/ring_4um.txt && \
+	  grep -qx "  at (1350.00, 346.88), 4.00 um" $(TM2_CASES)/ring_4um.txt
 	$(PYTHON) scripts/tm2_wide_space.py $(TM2_CASES)/ring_5um.gds
 	$(PYTHON) scripts/tm2_wide_space.py $(TM2_CASES)/narrow_4um.gds
