@@ -47,3 +47,36 @@ tm2-cases:
 	  grep -qx "  at (1350.00, 346.88), 4.00 um" $(TM2_CASES)/ring_4um.txt
 	$(PYTHON) scripts/tm2_wide_space.py $(TM2_CASES)/ring_5um.gds
 	$(PYTHON) scripts/tm2_wide_space.py $(TM2_CASES)/narrow_4um.gds
+
+# The stricter copy of the kit's antenna deck on the final GDS (GDS=): it fails above the
+# cumulative ratio of 220 (scripts/antenna_strict.py). Its cases: a gate under 150 um2 of
+# Metal2 (ratio 301.2) must exit 1 with that gate above the bar, also where a diode joins
+# the line only through Metal3; a ratio of 210.0, and the 150 um2 with a diode joined on
+# Metal1, must pass.
+ANTENNA_THREADS ?= 6
+ANTENNA_CASES = $(CHECKS_BUILD)/antenna_cases
+ANTENNA_OVER = "  301.2 at Metal2, gate shape at (0.900, 0.000) above the bar"
+.PHONY: antenna-strict antenna-cases
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py $(GDS) --build $(CHECKS_BUILD)/antenna_strict \
+	  --threads $(ANTENNA_THREADS)
+
+antenna-cases:
+	@mkdir -p $(ANTENNA_CASES)
+	$(PYTHON) tests/cases/antenna_gate.py $(ANTENNA_CASES)/ratio_301.gds --metal2-length 120
+	$(PYTHON) tests/cases/antenna_gate.py $(ANTENNA_CASES)/ratio_210.gds --metal2-length 83.5
+	$(PYTHON) tests/cases/antenna_gate.py $(ANTENNA_CASES)/diode_metal1.gds --metal2-length 120 \
+	  --diode metal1
+	$(PYTHON) tests/cases/antenna_gate.py $(ANTENNA_CASES)/diode_metal3.gds --metal2-length 120 \
+	  --diode metal3
+	for case in ratio_301 diode_metal3; do \
+	  $(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/$$case.gds \
+	    --build $(ANTENNA_CASES)/$$case --threads 2 > $(ANTENNA_CASES)/$$case.txt; \
+	  status=$$?; cat $(ANTENNA_CASES)/$$case.txt; test $$status -eq 1 && \
+	  grep -qx "ANTENNA STRICT FAIL: .*" $(ANTENNA_CASES)/$$case.txt && \
+	  grep -qx $(ANTENNA_OVER) $(ANTENNA_CASES)/$$case.txt || exit 1; \
+	done
+	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/ratio_210.gds \
+	  --build $(ANTENNA_CASES)/ratio_210 --threads 2
+	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/diode_metal1.gds \
+	  --build $(ANTENNA_CASES)/diode_metal1 --threads 2
