@@ -128,7 +128,7 @@ $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_repair.odb $(FLOW_BUILD)/eco.settings $
 # last ECO: the last violations of sign-off, fixed on the routed database
 last-eco: $(FLOW_BUILD)/7_last_eco.odb
 $(FLOW_BUILD)/7_last_eco.odb: $(FLOW_BUILD)/7_eco.odb \
-    $(addprefix $(FLOW_SCRIPTS)/,last_eco.tcl timed_stage.tcl detailed_route.tcl report.tcl)
+    $(addprefix $(FLOW_SCRIPTS)/,last_eco.tcl sram_antennas.tcl timed_stage.tcl detailed_route.tcl report.tcl)
 	$(call run_stage,7_last_eco,$(OPENROAD) $(FLOW_SCRIPTS)/last_eco.tcl)
 
 # The last ECO database timed one mode and one corner at a time, as sign-off times it, for the run

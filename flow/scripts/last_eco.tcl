@@ -2,6 +2,7 @@ set stage_input 7_eco.odb
 set script_dir [file dirname [info script]]
 source $script_dir/timed_stage.tcl
 source $script_dir/detailed_route.tcl
+source $script_dir/sram_antennas.tcl
 
 # the cell that drives a net
 proc output_driver { net } {
@@ -124,9 +125,20 @@ foreach row $tdo_rows {
   }
   incr row_index
 }
+
+# diodes at the SRAM inputs
+# The routing stages' antenna repair works from OpenROAD's check, which leaves out the metal
+# inside the SRAM (sram_antennas.tcl). Each SRAM input whose ratio with that metal counted
+# is above the kit's limit less the flow's antenna margin gets a diode beside its pin. The
+# stage reports the highest ratios again once the router has mended the nets.
+set sram_ratios [sram_input_ratios]
+report_sram_input_ratios $sram_ratios 16
+set diode_limit [expr { $::sram_plain_limit * (1 - $::env(ANTENNA_RATIO_MARGIN) / 100.0) }]
+set diodes [place_sram_input_diodes $sram_ratios $diode_limit]
+
 remove_fillers
 set locked {}
-set moving [lmap target $targets { lindex $target 0 }]
+set moving [concat [lmap target $targets { lindex $target 0 }] $diodes]
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0 } {
     $inst setPlacementStatus LOCKED
@@ -156,6 +168,11 @@ foreach target $targets {
   }
 }
 
+foreach diode $diodes {
+  report_sram_input_diode $diode
+  lappend changed [[$diode findITerm A] getNet]
+}
+
 # The router mends the nets whose pins moved or changed.
 foreach net [lsort -unique $changed] {
   if { [$net getWire] ne "NULL" } {
@@ -165,3 +182,4 @@ foreach net [lsort -unique $changed] {
 global_route -end_incremental
 global_connect
 route_and_extract 7_last_eco
+report_sram_input_ratios [sram_input_ratios] 8
