@@ -138,9 +138,12 @@ def main():
     over = sorted((item for item in gates.items() if item[1][0] > BAR), key=lambda g: -g[1][0])
     seconds = time.time() - start
     verdict = "FAIL" if over or others else "PASS"
-    highest = max((ratio for ratio, _, _ in gates.values()), default=0.0)
+    if gates:
+        highest = f"highest cumulative ratio {max(ratio for ratio, _, _ in gates.values()):.1f}"
+    else:
+        highest = "no gate at the kit's limit of 200 or above"
     print(f"ANTENNA STRICT {verdict}: {len(markers)} markers, {len(gates)} gate shapes marked "
-          f"by Ant.b, highest cumulative ratio {highest:.1f}, {len(over)} of them above {BAR:.0f}, "
+          f"by Ant.b, {highest}, {len(over)} of them above {BAR:.0f}, "
           f"{len(others)} markers of other rules ({seconds:.0f} s)")
     for corner, (ratio, metal, _) in sorted(gates.items(), key=lambda g: -g[1][0]):
         mark = " above the bar" if ratio > BAR else ""

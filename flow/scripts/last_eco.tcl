@@ -126,31 +126,36 @@ foreach row $tdo_rows {
   incr row_index
 }
 
-# diodes at the SRAM inputs
-# The routing stages' antenna repair works from OpenROAD's check, which leaves out the metal
-# inside the SRAM (sram_antennas.tcl). Each SRAM input whose ratio with that metal counted
-# is above the kit's limit less the flow's antenna margin gets a diode beside its pin. The
-# stage reports the highest ratios again once the router has mended the nets.
-set sram_ratios [sram_input_ratios]
-report_sram_input_ratios $sram_ratios 16
-set diode_limit [expr { $::sram_plain_limit * (1 - $::env(ANTENNA_RATIO_MARGIN) / 100.0) }]
-set diodes [place_sram_input_diodes $sram_ratios $diode_limit]
+# Only the given cells move; every other placed cell is locked while they are legalized.
+proc legalize_cells { moving } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# The router mends the nets whose pins moved or changed.
+proc reroute_nets { nets } {
+  foreach net [lsort -unique $nets] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  global_connect
+}
 
 remove_fillers
-set locked {}
-set moving [concat [lmap target $targets { lindex $target 0 }] $diodes]
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0 } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
+legalize_cells [lmap target $targets { lindex $target 0 }]
 foreach target $targets {
   lassign $target inst x y
   lassign [$inst getLocation] placed_x placed_y
@@ -167,19 +172,28 @@ foreach target $targets {
     }
   }
 }
+reroute_nets $changed
+route_and_extract 7_last_eco_tdo
 
+# diodes at the SRAM inputs
+# The routing stages' antenna repair works from OpenROAD's check, which leaves out the metal
+# inside the SRAM (sram_antennas.tcl). Each SRAM input whose ratio with that metal counted
+# is above the kit's limit less the flow's antenna margin gets a diode beside its pin. They
+# are placed and routed after the moves above, in a route of their own, so that the TDO
+# path keeps the wiring that the first route gave it. The stage reports the highest ratios
+# again once the router has mended the nets.
+set sram_ratios [sram_input_ratios]
+report_sram_input_ratios $sram_ratios 16
+set diode_limit [expr { $::sram_plain_limit * (1 - $::env(ANTENNA_RATIO_MARGIN) / 100.0) }]
+global_route -start_incremental
+set diodes [place_sram_input_diodes $sram_ratios $diode_limit]
+remove_fillers
+legalize_cells $diodes
+set diode_nets {}
 foreach diode $diodes {
   report_sram_input_diode $diode
-  lappend changed [[$diode findITerm A] getNet]
+  lappend diode_nets [[$diode findITerm A] getNet]
 }
-
-# The router mends the nets whose pins moved or changed.
-foreach net [lsort -unique $changed] {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-global_connect
+reroute_nets $diode_nets
 route_and_extract 7_last_eco
 report_sram_input_ratios [sram_input_ratios] 8
