@@ -81,6 +81,11 @@ run                    stage          WNS (ns)   TNS (ns)  hold (ns) overflow DR
 ``release_1_4``        ECO            -1.656 tdo -1.656    +0.058    0        0         775,981
 ``release_1_4``        last ECO       -1.628 tdo -1.628    +0.058    0        0         775,981
 ``release_1_4``        sign-off       -1.628 tdo in record  +0.058   n/a      0         778,098
+``antenna_trial``      last ECO       -1.629 tdo -1.629    +0.058    0        0         775,981
+``antenna_trial``      sign-off       -1.629 tdo in record  +0.058   n/a      0         778,169
+``release_1_5``        last ECO, TDO  -1.628 tdo -1.628    +0.058    0        0         775,981
+``release_1_5``        last ECO       -1.628 tdo -1.628    +0.058    0        0         775,981
+``release_1_5``        sign-off       -1.628 tdo in record  +0.058   n/a      0         778,169
 ====================== ============== ========== ========= ========= ======== ========= ============================
 
 The placement WNS is that of the ``clk`` group with ideal clocks. The other groups at
@@ -171,3 +176,12 @@ global route figures are release 1.2's to the digit shown but for global route T
 against -2.952); from detailed route on they differ, and in sign-off ``clk`` meets setup by
 0.107 ns at the slow corner, against 0.174 ns in releases 1.2 and 1.3. The TM2.bR check gives
 no marker on its GDS (two on release 1.3's).
+
+The ``release_1_5`` rows are the release run of release 1.5 (``runs/release_1_5.rst``): release
+1.4's databases up to the ECO, then a last ECO stage that routes release 1.4's TDO moves (the
+``last ECO, TDO`` row) and then places a diode beside each of 13 SRAM inputs whose antenna
+ratio, with the SRAM's own metal counted, was above 180. The stricter antenna deck finds no
+gate at 200 or above on its GDS (release 1.4's: 246.2 highest). The ``antenna_trial`` rows are
+a first version of that stage, which routed the diodes and the TDO moves together; the TDO nets
+were rewired and ``jtag_tdo`` came out 1.0 ps worse, so the release stage routes them apart.
+The flow's cell area leaves antenna cells out; sign-off's counts them.

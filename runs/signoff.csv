@@ -6,20 +6,20 @@ granville,bench_mbist_cycles,5272
 granville,bench_msym_per_s,86.1
 granville,bench_steady_end_ns,495307
 granville,bench_steady_start_ns,108767
-granville,cell_area_um2,778098
+granville,cell_area_um2,778169
 granville,core_area_um2,3.92183e+06
 granville,die_area_um2,7.29e+06
 granville,excepted_endpoints,37124
 granville,exceptions,21
-granville,hold_slack_ns,0.057814
+granville,hold_slack_ns,0.058289
 granville,max_delays_ns,161.897
 granville,multicycles,3
 granville,period_ns,7.299
-granville,power_mw,137.481
+granville,power_mw,137.479
 granville,setup_slack_ns,-1.62811
 granville,synth_cells,32301
 granville,timed_endpoints,69590
-granville,wire_length_um,2.63888e+06
+granville,wire_length_um,2.63828e+06
 granville_eco,bench_burst_blanked,129
 granville_eco,bench_cycles,109076
 granville_eco,bench_levelstep_symbols,100

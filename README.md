@@ -8,27 +8,34 @@ forwarded-clock byte bus, is controlled over SPI, and has full scan, memory BIST
 IEEE 1149.1 TAP. It is one flat sign-off level, `granville`, with its 80-position pad ring,
 eleven 256x32 two-port SRAMs and a north-east keep-out for the process monitor.
 
-![release 1.4](doc/granville_routed.png)
+![release 1.5](doc/granville_routed.png)
 
-Release 1.4's routed chip (2700 um die), drawn by `flow/scripts/layout_image.py` from the final
-database of the release run `release_1_4`: SRAMs in yellow, the process monitor's keep-out in
+Release 1.5's routed chip (2700 um die), drawn by `flow/scripts/layout_image.py` from the final
+database of the release run `release_1_5`: SRAMs in yellow, the process monitor's keep-out in
 pink, signal pads in green (inputs) and blue (outputs), supply pads in red.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 decodes ATSC A/53 Part 2 signals. Its trellis decoder follows the standard's 4-state
+Release 1.5 decodes ATSC A/53 Part 2 signals. Its trellis decoder follows the standard's 4-state
 code, and its path comparator the standard's PN511 (Granville-VSB specification, Encoder and
 precoder, Path comparator). It keeps release 1.1's impulse-blanker rule, which holds a burst
 blanked for up to 3,424 symbols at the reset settings (Impulse blanker). Ports, pins, pad ring,
 registers, clocks, constraints and floorplan are those of the earlier releases.
 
-Its RTL, logic, scan chains and flow scripts are release 1.3's but for the power grid: the VDD
-and VSS core rings, 10 um wide each, stand 5.0 um apart, as the kit's recommended rule TM2.bR
-asks beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um. Sign-off's drc
-does not report that rule, so `scripts/tm2_wide_space.py` checks it in `make signoff`; it finds
-no marker on release 1.4's GDS, where release 1.3 had two. Every stage after the power grid ran
-again, so the layout is a new one. The release run `release_1_4` (`runs/release_1_4.rst`) built
-it with `make gds`, `make signoff SIGNOFF_FLAGS=--record` and `make handoff` at commit 85c202d.
+Its RTL, logic, scan chains and layout are release 1.4's, whose VDD and VSS core rings, 10 um
+wide each, stand 5.0 um apart, as the kit's recommended rule TM2.bR asks beside a TopMetal2 line
+wider than 5.0 um over a run of more than 50 um. Sign-off's drc does not report that rule, so
+`scripts/tm2_wide_space.py` checks it in `make signoff`; it finds no marker on release 1.5's GDS.
+
+Release 1.5 adds an antenna diode beside each of 13 SRAM inputs. OpenROAD's antenna check, from
+which the routing stages repair, leaves out the metal inside an SRAM, so three SRAM inputs of
+release 1.4 reached ratios of 238 to 246 in the stricter copy of the kit's antenna deck, against
+the bar of 220. The last ECO stage now adds each SRAM input's own metal, as its LEF gives it, to
+OpenROAD's figure, and places a diode beside every input above 180 (the kit's 200 less the
+flow's antenna margin), after the TDO moves and in a route of its own. `scripts/antenna_strict.py`
+runs the stricter deck in `make signoff`; on release 1.5's GDS it marks no gate at 200 or above.
+The release run `release_1_5` (`runs/release_1_5.rst`) built it from release 1.4's databases up to
+the ECO with `make gds`, `make signoff SIGNOFF_FLAGS=--record` and `make handoff` at commit 4c1964a.
 
 **The chip is not signed off.** Sign-off gives SIGNOFF OPEN: 27 groups pass, DRC (3 of 3) and LVS
 (27 of 27) among them, and `slack` and `electrical` stay open on the TDO pin alone, as in the
@@ -42,29 +49,28 @@ finds the other 15 outputs met and `jtag_tdo` no worse than the figure its rows 
 of the 12 items. The project's own checks pass on the
 final netlist. `signoff run --release` was not run on this GDS; it fails while a row is open.
 
-Some figures of the new layout are worse than release 1.3's, none past its limit: register
-setup at slow +0.107 ns against +0.174, hold at fast +0.058 ns against +0.060, `jtag_tck` port
-skew at slow 0.756 ns against 0.724, and 199 um2 more cell area (`runs/release_1_4.rst`,
-Against release 1.3).
+Three figures are a little worse than release 1.4's, none past its limit: register setup at
+slow +0.1066 ns against +0.1070, `tx_*` setup at the pins 1 ps less, and 71 um2 more cell area,
+the diodes' (`runs/release_1_5.rst`, Against release 1.4).
 
-| target | specification | release 1.4 (run `release_1_4`: layout and sign-off at 85c202d) |
+| target | specification | release 1.5 (run `release_1_5`: last ECO and sign-off at 4c1964a) |
 |---|---|---|
 | standard signal | ATSC A/53 Part 2 | clean A/53 signal decoded without error on the direct and comb paths, and the comb chosen where NTSC carriers are cancelled (bench `clean_direct`, `clean_comb`, `tones`) |
 | burst blanking | every symbol of a full-scale burst of 128 symbols | 128 of 128 (bench `burst`, BLANKED +129 with the probe); up to 3,424 by the specification's rule |
 | threshold after a burst | at most 25% above its level before | +6.25% (204 against 192) after 128 symbols; within 25% up to 512 symbols |
 | level step by four | followed without reset, within a stated number of symbols | threshold above 448 after 43 symbols on the bench; at most 987 over 1,000 model steps, against 1,100 |
 | throughput | at least 86.0 Msym/s | 86.10 Msym/s |
-| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.107 ns setup at slow (func, bist); +1.362 at fast |
+| core clock | 137 MHz (7.299 ns) at slow 1.08 V 125 C | +0.107 ns setup at slow (func, bist); +1.382 at fast |
 | modes | func, shift, capture, bist closed | all four met at every corner but `jtag_tdo`; hold +0.058 ns at fast, +0.062 at slow |
 | JTAG TDO | 40% of TCK | -1.628 ns at slow (listed miss); met at typical (+0.491) and fast (+1.563) |
 | MBIST | March C-, under 20,000 cycles | 5,272 cycles on the final netlist |
-| logic cells | about 31,000 | 29,871, 778,098 um2 of standard cells |
+| logic cells | about 31,000 | 29,871, 778,169 um2 of standard cells |
 | utilization | 52% | 52.0% (775,981 um2 of cells, 1,058,933 um2 of SRAMs), die 2700 x 2700 um |
 | scan chains | eight, lengths within 2% | eight of 776 to 777 flops, five lockups; shift passes on the final netlist |
 | hold buffers | under 8% of cell area | 0.34% (162 delay cells) |
 | static IR drop | 1.6% per rail at the workload's power | VDD 0.59% (7.04 mV), VSS 0.52% (6.23 mV) at 137.5 mW |
 | DRC, LVS | the kit's decks, no waiver | DRC 3 of 3, LVS 27 of 27; extra rules left out above 10,000 cells; TM2.bR 0 markers (`scripts/tm2_wide_space.py`) |
-| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck was not run on this GDS (release 1.3's: 216.9 highest, none above 220) |
+| antennas | the kit's rules; stricter deck at most 220 | sign-off's check passes; the stricter deck marks no gate: every ratio is under the kit's 200, the deck's lowest marked value (`scripts/antenna_strict.py`) |
 | testbench | self-checking, against the model, twelve runs | 17 bench items in twelve runs; mutants 27 of 30 and 17 of 20; lines 99.8%, branches 99.8% |
 
 Open points beside the TDO pin, all in the specification's Known limitations: below
@@ -99,6 +105,9 @@ rows.
 - Release 1.3 is the database of the run `release_1_3` (`runs/release_1_3.rst`): release 1.2's
   layout with the TDO registers at the TCK pad, `jtag_tdo` at -1.6281 ns. Its core rings stand
   4.0 um apart and break TM2.bR at (1350.00, 346.88) and (1350.00, 2359.60).
+- Release 1.4 is the database of the run `release_1_4` (`runs/release_1_4.rst`), the whole flow
+  from commit 85c202d with the core rings 5.0 um apart. Three SRAM inputs reach antenna ratios
+  of 238.4 to 246.2 in the stricter deck, above its bar of 220.
 
 ## Tools
 
@@ -113,7 +122,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/granville.toml --only lock,design,bench,coverage,mutants`, the
-four-state X check, the TopMetal2 wide-space check on its own cases (`make tm2-cases`), the flow through detailed placement (which fails on an unconstrained
+four-state X check, the TopMetal2 wide-space and stricter antenna checks on their own cases
+(`make tm2-cases`, `make antenna-cases`), the flow through detailed placement (which fails on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the project's floorplan and scan check.
 
@@ -124,11 +134,12 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `
 | `make bench` | lock, design and bench checks |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in `build/flow` |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, routing layers |
-| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the back-end stages; the ECO repairs the routed database again, judging each round on a new extraction, and the last ECO (in `make gds`) moves the EXTEST register's clock to the update branch and the TDO registers to the TCK pad |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the back-end stages; the ECO repairs the routed database again, judging each round on a new extraction, and the last ECO (in `make gds`) moves the EXTEST register's clock to the update branch and the TDO registers to the TCK pad, then puts a diode beside each SRAM input whose antenna ratio, with the SRAM's own metal, is above 180 |
 | `make eco-timing` | the ECO database timed one mode and corner at a time, for the table of the flow against sign-off |
 | `make xcheck`, `make xcheck-netlist` | the four-state X check of the outputs after reset, on the RTL or on a netlist (`NETLIST=`, by default the flow's final netlist) |
 | `make scan-shift`, `make bist-netlist`, `make check-layout` | the project's own checks on a database or netlist (`ODB=`, `NETLIST=`) |
 | `make tm2-space`, `make tm2-cases` | the kit's recommended TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5.0 um over a run of more than 50 um), which sign-off's drc does not report, on a GDS (`GDS=`, by default the final one) or on the check's own cases |
+| `make antenna-strict`, `make antenna-cases` | the stricter copy of the kit's antenna deck, which fails above a cumulative ratio of 220, on a GDS (`GDS=`, by default the final one) or on the check's own cases |
 | `make signoff` | the sign-off run on the final GDS, the output-slack and capacitance-pin checks on its report and the project's own checks on the final netlist and GDS; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff`, after `make signoff` |
 | `make pinout` | `doc/pinout.rst` from the final database, checked against the interface table |
