@@ -10,7 +10,7 @@ Metal1 and Via1 (LAYER metal1), or through a Via2, a Metal3 bridge and a Via2 ba
 separate Metal2 stub over the diode (LAYER metal3), so that the diode joins only on a
 higher metal.
 
-'make antenna-cases' runs the check on three of them and fails unless each gives the result
+'make antenna-cases' runs the check on four of them and fails unless each gives the result
 it is built for; the GDS files are written into the build folder, not committed.
 """
 import argparse
