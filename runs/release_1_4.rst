@@ -29,7 +29,8 @@ its two nets stood 4.0 um apart over the whole side. Release 1.3's layout broke 
 
    granville:drc:rule/TM2.bR at (1350.00, 346.88) and (1350.00, 2359.60)
 
-Sign-off's drc check does not report the rule. The kit's deck holds it as a separation check
+Sign-off's drc runs the kit's TM2.bR, which misses a space between two lines that are both
+wider than 5.0 um, such as the core ring's. The kit's deck holds it as a separation check
 between TopMetal2 and the part of TopMetal2 wider than 5.0 um. Run on its topmetal2 table with
 the recommended rules on (KLayout 0.30.8), the deck gave no TM2.bR marker on the 4.0 um case
 below. KLayout's separation check between the two rings found the 4.0 um space when its second

@@ -25,9 +25,10 @@ check-layout:
 pinout:
 	$(PYTHON) scripts/pinout.py $(ODB) --output doc/pinout.rst
 
-# The kit's recommended TopMetal2 rule TM2.bR, which sign-off's drc does not report, on the
-# final GDS (GDS=), and the check's own cases: on the 4.0 um ring it must exit 1 with the one
-# marker the case is built to give (an exit for any other reason, a crash among them, fails
+# The kit's recommended TopMetal2 rule TM2.bR on the final GDS (GDS=), since the kit's TM2.bR
+# that sign-off's drc runs misses a space between two lines that are both wider than 5.0 um;
+# and the check's own cases: on the 4.0 um ring it must exit 1 with the one marker the case
+# is built to give (an exit for any other reason, a crash among them, fails
 # the target), and it must pass on the 5.0 um ring and on the 4.0 um pair of lines no wider
 # than 5.0 um.
 GDS ?= build/granville/final.gds

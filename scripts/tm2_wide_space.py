@@ -3,13 +3,15 @@
 TopMetal2 lines, where at least one line is wider than 5.0 um and the parallel run is more
 than 50.0 um, is at least 5.0 um (not checked inside IND regions).
 
-Sign-off's drc check does not report this rule. The kit's deck has it as a separation check
-between TopMetal2 and its own wide part, and KLayout's separation check passes any pair of
-polygons of which one overlaps a polygon of the other layer, so on any layout the deck's TM2.bR
-finds nothing: on tests/cases/tm2_ring.py's 4.0 um case it gives no marker. This check applies
-the rule as the kit's rule table states it, with KLayout's own operations: a space check of
-TopMetal2 outside IND, drawn datatype only as in the deck, whose edge pairs are kept where
-either edge lies on the boundary of the part of TopMetal2 that is wider than 5.0 um.
+Sign-off's drc runs the kit's TM2.bR, a separation check between TopMetal2 and its own part
+wider than 5.0 um. It reports a wide line beside a narrow one, but misses a space between two
+lines that are both wider than 5.0 um, such as the core ring's: KLayout's separation check
+passes a pair of polygons of which one overlaps a polygon of the other layer, and each of two
+wide lines overlaps a polygon of the wide part. On tests/cases/tm2_ring.py's 4.0 um case it
+gives no marker. This check applies the rule as the kit's rule table states it, with KLayout's
+own operations: a space check of TopMetal2 outside IND, drawn datatype only as in the deck,
+whose edge pairs are kept where either edge lies on the boundary of the part of TopMetal2 that
+is wider than 5.0 um.
 
 A GDS that cannot be read, or one without TopMetal2, fails. Each marker is printed at the
 centre of its edge pair's box, in um.

@@ -24,8 +24,10 @@ registers, clocks, constraints and floorplan are those of the earlier releases.
 
 Its RTL, logic, scan chains and layout are release 1.4's, whose VDD and VSS core rings, 10 um
 wide each, stand 5.0 um apart, as the kit's recommended rule TM2.bR asks beside a TopMetal2 line
-wider than 5.0 um over a run of more than 50 um. Sign-off's drc does not report that rule, so
-`scripts/tm2_wide_space.py` checks it in `make signoff`; it finds no marker on release 1.5's GDS.
+wider than 5.0 um over a run of more than 50 um. Sign-off's drc runs the kit's TM2.bR, which
+misses a space between two lines that are both wider than 5.0 um, such as the core ring's, so
+`scripts/tm2_wide_space.py` checks the rule in `make signoff`; it finds no marker on release
+1.5's GDS.
 
 Release 1.5 adds an antenna diode beside each of 13 SRAM inputs. OpenROAD's antenna check, from
 which the routing stages repair, leaves out the metal inside an SRAM, so three SRAM inputs of
@@ -138,7 +140,7 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected supply), `
 | `make eco-timing` | the ECO database timed one mode and corner at a time, for the table of the flow against sign-off |
 | `make xcheck`, `make xcheck-netlist` | the four-state X check of the outputs after reset, on the RTL or on a netlist (`NETLIST=`, by default the flow's final netlist) |
 | `make scan-shift`, `make bist-netlist`, `make check-layout` | the project's own checks on a database or netlist (`ODB=`, `NETLIST=`) |
-| `make tm2-space`, `make tm2-cases` | the kit's recommended TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5.0 um over a run of more than 50 um), which sign-off's drc does not report, on a GDS (`GDS=`, by default the final one) or on the check's own cases |
+| `make tm2-space`, `make tm2-cases` | the kit's recommended TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5.0 um over a run of more than 50 um), whose space between two wide lines the kit's TM2.bR in sign-off's drc misses, on a GDS (`GDS=`, by default the final one) or on the check's own cases |
 | `make antenna-strict`, `make antenna-cases` | the stricter copy of the kit's antenna deck, which fails above a cumulative ratio of 220, on a GDS (`GDS=`, by default the final one) or on the check's own cases |
 | `make signoff` | the sign-off run on the final GDS, the output-slack and capacitance-pin checks on its report and the project's own checks on the final netlist and GDS; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff`, after `make signoff` |
