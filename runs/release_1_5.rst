@@ -106,6 +106,12 @@ The instances are under ``u_core.u_trellis``. After the route the highest ratio 
 input by the same sum is 177.0 (``A_DIN[4]`` of survivor macro 6, which has no diode), and the
 router leaves no violation.
 
+The stage reads each ratio in the same session as the routes, where two inputs read 0.6 to 0.7
+lower than the same sum gives on the final database read back (``A_DIN[3]`` of survivor macro 3:
+183.0 against 183.6; ``A_BIST_ADDR[0]`` of context macro 2: 176.0 against 176.7); the cause was
+not found. After this run the stage's reading of the check's report was made stricter (a line
+it does not understand stops the stage); on this run's final database it gives the same ratios.
+
 A first version of the stage (commit bf68938, the run ``antenna_trial``) placed the diodes
 together with the TDO moves and routed both in one detailed route. On its GDS the stricter deck
 found no gate at 200 or above (1,771 s), but the router had rewired the TDO nets as well, and

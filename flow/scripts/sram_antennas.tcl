@@ -6,11 +6,11 @@
 # SRAM can pass it while the gate inside is above the kit's cumulative limit (rule Ant.b).
 # The ratio here is the pin's ANTENNAMAXAREACAR plus the cumulative ratio that OpenROAD's
 # check gives the pin on the highest metal at which no diffusion is joined yet (a driver or a
-# diode joined through lower layers protects a metal and every metal above it). On release
-# 1.4's routing this gave each of the six gates that the stricter deck marked above 200 its
-# ratio to within 0.4.
+# diode joined through lower layers protects a metal and every metal above it).
 
-# ANTENNAMAXAREACAR of each input pin of each block in the flow's LEFs: cars(MACRO/PIN)
+# ANTENNAMAXAREACAR of each input pin of each block in the flow's LEFs: cars(MACRO/PIN). The
+# LEFs are read as text, since the database's accessor for it takes a C++ vector that Tcl
+# cannot pass.
 proc sram_pin_cars { } {
   set cars [dict create]
   foreach lef $::env(ADDITIONAL_LEFS) {
@@ -42,21 +42,31 @@ proc unprotected_ratio { report pin_name } {
   set found 0
   set layer ""
   set ratio 0.0
+  set cumulative ""
   foreach line [split $report \n] {
     if { [regexp {^\s*Pin:\s+(\S+)} $line -> name] } {
       set in_pin [expr { $name eq $pin_name }]
       if { $in_pin } {
         set found 1
       }
-    } elseif { !$in_pin } {
+    } elseif { [regexp {^(Net:|\[[A-Z]+ ANT-)} $line] } {
+      # the next net, or the check's own messages, end the pin's figures
+      set in_pin 0
+    } elseif { !$in_pin || [string trim $line] eq "" } {
     } elseif { [regexp {^\s*Layer:\s+(\S+)\s*$} $line -> layer] } {
+      set cumulative ""
     } elseif { [regexp {^\s*Cumulative area ratio:\s+([0-9.]+)\s*$} $line -> value] } {
       set cumulative $value
     } elseif { [regexp {^\s*Required ratio:\s+([0-9.]+) \(Cumulative area\)\s*$} $line -> required] } {
       # A metal's required ratio is the plain limit until a diffusion is joined.
+      if { $cumulative eq "" } {
+        utl::error FLW 909 "no cumulative ratio before its limit for $pin_name on $layer"
+      }
       if { [string match *Metal* $layer] && $required > 0 && $required <= $::sram_plain_limit } {
         set ratio [expr { max($ratio, $cumulative) }]
       }
+    } elseif { ![regexp {^\s*(Partial area ratio|Cumulative area ratio|Required ratio):\s+[0-9.]+( \([A-Za-z ]+\))?\s*$} $line] } {
+      utl::error FLW 910 "antenna report line for $pin_name not understood: $line"
     }
   }
   if { !$found } {

@@ -22,12 +22,12 @@ precoder, Path comparator). It keeps release 1.1's impulse-blanker rule, which h
 blanked for up to 3,424 symbols at the reset settings (Impulse blanker). Ports, pins, pad ring,
 registers, clocks, constraints and floorplan are those of the earlier releases.
 
-Its RTL, logic, scan chains and layout are release 1.4's, whose VDD and VSS core rings, 10 um
-wide each, stand 5.0 um apart, as the kit's recommended rule TM2.bR asks beside a TopMetal2 line
-wider than 5.0 um over a run of more than 50 um. Sign-off's drc runs the kit's TM2.bR, which
-misses a space between two lines that are both wider than 5.0 um, such as the core ring's, so
-`scripts/tm2_wide_space.py` checks the rule in `make signoff`; it finds no marker on release
-1.5's GDS.
+Its RTL, logic, scan chains and layout up to the last ECO are release 1.4's, whose VDD and VSS
+core rings, 10 um wide each, stand 5.0 um apart, as the kit's recommended rule TM2.bR asks
+beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um. Sign-off's drc runs the
+kit's TM2.bR, which misses a space between two lines that are both wider than 5.0 um, such as
+the core ring's, so `scripts/tm2_wide_space.py` checks the rule in `make signoff`; it finds no
+marker on release 1.5's GDS.
 
 Release 1.5 adds an antenna diode beside each of 13 SRAM inputs. OpenROAD's antenna check, from
 which the routing stages repair, leaves out the metal inside an SRAM, so three SRAM inputs of
